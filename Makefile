@@ -38,7 +38,7 @@ cases-check:
 # Function: bench, mutants and the simulator
 # ============================================================================
 
-.PHONY: function-top function-lane sim-bench sim-handshakes
+.PHONY: function-top function-lane sim-bench sim-handshakes sim-reset-windows
 function-top:
 	$(SIGNOFF) signoff/rgm_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_top
 
@@ -78,6 +78,27 @@ $(BUILD)/sim/handshakes.f: $(BUILD)/sim/rgm_top.f tb/rgm_tb_held_data.sv tb/rgm_
 sim-handshakes: $(BUILD)/sim/handshakes.f
 	$(call bench_runs,$(BUILD)/sim/handshakes.f,rgm_tb_handshakes,HANDSHAKES PASS,handshakes_)
 
+# $(call bench_run,FILE_LIST,TOP,PLUSARGS,VERDICT,LOG_NAME): one run, judged
+# as the bench's runs are
+define bench_run
+	@log=$(BUILD)/sim/$(5).log; \
+	code=0; \
+	$(call sim_bench,$(1),$(2),$(3)) > $$log 2>&1 || code=$$?; \
+	last=$$(tail -n 1 $$log); \
+	echo "$(5): $$last (exit $$code)"; \
+	[ "$$code" = 0 ] && [ "$$last" = "$(4)" ] || { tail -n 60 $$log; exit 1; }
+endef
+
+# One side reset at each cycle of each handshake's window, also on the RTL
+# alone, in a bench of its own that drives rgm_top directly
+$(BUILD)/sim/reset_windows.f: $(BUILD)/sim/rgm_top.f tb/rgm_tb_held_data.sv tb/rgm_tb_reset_windows.sv
+	cat $< > $@
+	echo tb/rgm_tb_held_data.sv >> $@
+	echo tb/rgm_tb_reset_windows.sv >> $@
+
+sim-reset-windows: $(BUILD)/sim/reset_windows.f
+	$(call bench_run,$(BUILD)/sim/reset_windows.f,rgm_tb_reset_windows,+period_ns=0.8138,RESET WINDOWS PASS,reset_windows)
+
 # ============================================================================
 # Early constraint checks
 # ============================================================================
@@ -112,7 +133,7 @@ handoff-check:
 # ============================================================================
 
 .PHONY: ci
-ci: lock model-test cases-check function-top function-lane sim-bench sim-handshakes checks-test flow-ci eq-lane early-lane early-top
+ci: lock model-test cases-check function-top function-lane sim-bench sim-handshakes sim-reset-windows checks-test flow-ci eq-lane early-lane early-top
 	@echo "ci: every check passed"
 
 # ============================================================================
