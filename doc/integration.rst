@@ -231,8 +231,18 @@ implementation plan, section 7, which every level takes.
        if a take sees another word than the one launched, and that counts
        each probe's handshakes and takes. A probe that saw none fails.
      - Pass in the three four-state runs of CI. Each probe was seen to fail
-       on a copy of the RTL that changes its word under the request. No
-       committed run resets one side during a handshake.
+       on a copy of the RTL that changes its word under the request.
+   * - Reset windows
+     - A bench of its own (``make sim-reset-windows``) that resets the
+       sending or the receiving side at each cycle of every handshake's
+       window, with the held-data probes, and checks that each handshake
+       returns to idle, that the answers to interrupted accesses follow
+       the interface datasheet (section 8.2 and section 9), and that a
+       symbol goes out afterwards. Every count must be non-zero.
+     - Passes in CI. It failed with 50 failures on the RTL from before the
+       held words lost their reset. It reads signals inside the design, so
+       it runs on the RTL only, and fill_req is never taken after a parser
+       reset at the nominal clock periods, so that window is not shown.
    * - Crossings check
      - Every crossing listed with its scheme, and each reset input reaching
        only its synchronizer.

@@ -473,9 +473,13 @@ Address       Name              Type Reset Fields
 ============= ================= ==== ===== ==============================================
 
 The ``CP_`` registers live in the clk_fh domain. An access to them takes a
-few clk_fh cycles, and an access while clk_fh is in reset, or one that meets
-the start of that reset, completes with SLVERR and read data 0. Their
-counters wrap at 16 bits and are cleared only by ``rst_fh_n``.
+few clk_fh cycles. An access while clk_fh is in reset, or one that the parser
+has not taken when that reset starts, completes with SLVERR and read data 0.
+An access that the parser took just before its reset completes either with
+OKAY, a read then returning the value from before the reset, or with SLVERR
+and read data 0, because the acknowledge and the reset reach clk_div2 through
+separate synchronizers. The counters wrap at 16 bits and are cleared only
+by ``rst_fh_n``.
 
 8.3 Lane configuration
 ----------------------
@@ -531,9 +535,12 @@ Reset         Effect
 rst_core_n    Lanes, sequencer, SSB generator and registers restart. Weights,
               gains, SSB settings and status return to their reset values, and
               the PBCH memory keeps its contents. An AXI4-Lite transaction in
-              flight is lost. Output resumes at the first strobe accepted
-              after release, and that symbol takes the default descriptor and
-              sets desc_mismatch, because no buffer has been handed over yet.
+              flight is lost, without a response. A write to a ``CP_``
+              register in flight still takes effect if the parser sees its
+              request, which it can do after the reset starts. Output
+              resumes at the first strobe accepted after release, and that
+              symbol takes the default descriptor and sets desc_mismatch,
+              because no buffer has been handed over yet.
               The parser keeps its section table, counters and settings; a
               walk that it has started is finished and its buffer is
               discarded by the sequencer.
