@@ -153,5 +153,5 @@ signoff: handoff
 	    echo "$$level: $$(tail -n 1 $(BUILD)/signoff/$$level.log)"; \
 	done; \
 	$(MAKE) --no-print-directory checks > $(BUILD)/signoff/checks.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL)' $(BUILD)/signoff/checks.log; \
+	grep -E '^checks(-[a-z-]+: (PASS|FAIL)$$|: | failed:)' $(BUILD)/signoff/checks.log; \
 	exit $$status
