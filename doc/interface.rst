@@ -106,6 +106,7 @@ axil_rready                  in  clk_div2 west
 sym_strobe                   in  clk_core west  symbol start, one cycle
 sym_id[16:0]                 in  clk_core west  symbol identity, valid with sym_strobe
 div_phase[1:0]               out clk_core west  phase of the current core cycle
+irq                          out clk_div2 west  level interrupt (8.5), from release 1.2
 scan_mode                    in  static   west  1 in scan shift
 scan_en                      in  clk_scan west  1 in scan shift
 scan_in[35:0]                in  clk_scan west  scan chain inputs
@@ -450,8 +451,11 @@ The registers are listed below. RW1C bits are cleared by writing 1.
 ============= ================= ==== ===== ==============================================
 Address       Name              Type Reset Fields
 ============= ================= ==== ===== ==============================================
-0x0000        ID                RO   fixed 0x52474D31
+0x0000        ID                RO   fixed 0x52474D32 (0x52474D31 before release 1.2)
+0x0004        IRQ_STS           RO   0     0 desc_mismatch, 1 strobe_ignored, 2 overrun,
+                                           3 underrun, 4 bad_wset (8.5)
 0x0008        SEQ_STS           RW1C 0     0 desc_mismatch, 1 strobe_ignored
+0x000C        IRQ_EN            RW   0     4:0 enables of the IRQ_STS bits (8.5)
 0x0010        SSB_CFG           RW   0     9:0 cell_id, 16 enable, 17 even_only
 0x0014        SSB_OFFSET        RW   0     11:0 first carrier subcarrier of the SSB
 0x0020+4i     SSB_OCC[i], i<8   RW   0     0 valid, 5:1 slot in frame (0 to 19),
@@ -510,6 +514,64 @@ and its own data. A write that meets a read by the SSB generator waits for
 one clk_div4 cycle, and an SSB that is being sent may use the word from
 before or after the write. Software must load an SSB index's bits between
 its SSB blocks.
+
+8.5 Interrupt
+-------------
+
+From release 1.2 the block raises a level interrupt, ``irq``, while an
+enabled error status is set. ``IRQ_STS`` shows the sticky status bits that
+the interrupt can report, and ``IRQ_EN`` selects them. ``irq`` is high while
+some bit is 1 in both registers. It comes from a register on clk_div2, and
+the SoC samples it as a level.
+
+The bits of ``IRQ_STS`` are listed below. Each is the OR of sticky bits in
+the status registers, unmasked by ``IRQ_EN``, so it is cleared only by
+clearing those bits.
+
+=== ============== ==========================================================
+Bit Name           Set while
+=== ============== ==========================================================
+0   desc_mismatch  ``SEQ_STS`` bit 0 is 1
+1   strobe_ignored ``SEQ_STS`` bit 1 is 1
+2   overrun        bit 0 of some ``LANE_STS[i]`` is 1
+3   underrun       bit 1 of some ``LANE_STS[i]`` is 1
+4   bad_wset       bit 2 of some ``LANE_STS[i]`` is 1
+=== ============== ==========================================================
+
+``IRQ_EN`` is reset to 0, so ``irq`` stays low after a reset until software
+enables a cause. Bits 31:5 of both registers read 0. Writes to ``IRQ_STS``
+are ignored, with OKAY.
+
+The timing of ``irq`` is given below in clk_div2 edges. Edge *n* is the
+clk_div2 edge at which a status register first holds a newly set bit, and
+edge *r* is the one at which ``axil_bvalid`` rises for a write.
+
+* Set. ``irq`` rises at edge *n* + 1 if the bit is enabled. This is the edge
+  of the first read response that can return the bit. In the lanes the
+  status register follows the event by 1 or 2 core cycles, so ``irq`` rises
+  3 or 4 core cycles after a lane flags an overrun, underrun or bad weight
+  set. In the sequencer the status register is loaded on clk_div2 edges, and
+  ``irq`` rises one clk_div2 cycle after it.
+* Clear. A write that leaves no bit set in both registers, by clearing status
+  bits in ``SEQ_STS`` or ``LANE_STS[i]`` or by clearing bits of ``IRQ_EN``,
+  makes ``irq`` fall at edge *r*. A handler that clears the last cause and
+  waits for the write response therefore never sees the old level. A write
+  to ``IRQ_EN`` that enables a bit that is set makes ``irq`` rise at edge *r*.
+* Clear meeting a set. A status event that the sequencer registers in the
+  clk_div2 cycle that ends at edge *r*, or that a lane registers after edge
+  *r*, is kept: the bit stays set although the write cleared it. ``irq``
+  still falls at edge *r*, and rises again at edge *r* + 1 for ``SEQ_STS``
+  and at edge *r* + 2 for ``LANE_STS``. The handler then sees a new
+  interrupt for the new event. An event registered earlier is cleared.
+* Reset. From the first core edge after ``rst_core_n`` is asserted, ``irq``
+  is 0, and it stays 0 after release until a cause is enabled and set.
+  ``rst_fh_n`` does not change ``irq``. A descriptor buffer that it discards
+  sets desc_mismatch later (section 9), which raises ``irq`` if enabled.
+
+Software tells release 1.2 from earlier releases by the ``ID`` register. Its
+low byte, the revision of the register map in ASCII, is 0x32 from release 1.2
+and 0x31 in releases 1.0 and 1.1, which have neither ``irq`` nor the two
+registers and read 0 at their addresses.
 
 9 Resets
 ========

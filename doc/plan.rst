@@ -1057,3 +1057,101 @@ The checks below run beside the testbench.
        synthesis and placement, and the sign-off size check.
 
 The results of each run are recorded in the run records under ``runs/``.
+
+8 Release 1.2 interrupt
+=======================
+
+Release 1.2 adds the level interrupt ``irq`` and the registers ``IRQ_STS``
+and ``IRQ_EN`` of the datasheet, section 8.5, to the signed-off release 1.1
+top as a functional ECO. The lane, the floorplan, the grid and the clock
+tree of release 1.1 stay. Release 1.1's RTL, constraints, bench and scripts
+stay as they are, so that the build still makes its database, and the change
+is a patch in ``eco/`` that the build applies to a copy of the sources.
+
+8.1 Logic
+---------
+
+The change lies in ``rgm_regs`` (clk_div2) and in the port list of
+``rgm_top``. ``irq`` is the output of a register. Its next state is the OR
+over the five causes of the cause, the enable and the inverse of a clear
+mask. The masks make ``irq`` fall at the edge of the clearing write's
+response, although the status registers fall later. The figures follow the
+sequence of a clear in release 1.1, counted in clk_div2 edges from the edge
+*E*\ :sub:`0` at which the engine starts the write.
+
+============== ======================================================= =========
+Register       Timing of a clear in release 1.1                         Response
+============== ======================================================= =========
+``SEQ_STS``    ``seq_sts_clr`` high from *E*\ :sub:`1` to *E*\ :sub:`2`,   *E*\ :sub:`2`
+               ``seq_sts`` falls at *E*\ :sub:`2`
+``LANE_STS``   ``lane_cfg_we`` high from *E*\ :sub:`1` to *E*\ :sub:`2`,   *E*\ :sub:`2`
+               the lane's sticky bit falls one core cycle after
+               *E*\ :sub:`2`, ``sts_flags`` at *E*\ :sub:`3`
+``IRQ_EN``     loads at *E*\ :sub:`1`                                      *E*\ :sub:`1`
+============== ======================================================= =========
+
+``irq`` samples its next state at each clk_div2 edge, so a status bit must be
+masked for every edge at which the status register still shows the cleared
+value. For ``SEQ_STS`` that is the edge *E*\ :sub:`2`, and ``seq_sts_clr``
+itself serves as the mask. For ``LANE_STS`` it is *E*\ :sub:`2` and
+*E*\ :sub:`3`. At *E*\ :sub:`2` the mask is decoded from ``lane_cfg_we``,
+``lane_cfg_addr`` (the status word, 0x80) and ``lane_cfg_data``, and at
+*E*\ :sub:`3` from a copy of the lane select and the three data bits taken at
+*E*\ :sub:`2` (11 new flops). For ``IRQ_EN`` the next state takes the write
+data in the cycle of the load. An event that meets the clear is kept by the
+status registers as in release 1.1, so the bit shows again once the mask
+ends, which gives the datasheet's edges *r* + 1 and *r* + 2. The ``ID``
+value changes to 0x52474D32.
+
+The new registers are ``irq`` (1 flop), ``irq_en`` (5) and the late lane
+clear (11), 17 flops on clk_div2 with the registers' synchronous reset. The
+read data register ``axil_rdata`` gains the two new words, and the new
+reads change its bits 4:0 only. Both paths of the new cone from the status
+ports into clk_div2 fall under the multicycle paths that release 1.1
+already gives ``seq_sts`` and the lanes' ``sts_flags``, whose reason (the
+sources load only on clk_div2 edges) does not depend on the reader.
+
+8.2 Layout
+----------
+
+A functional ECO on the routed release 1.1 top, in the order below, as one
+scripted stage that starts from the database that the build makes.
+
+1. Synthesize the patched RTL with the settings of the release 1.1 top.
+2. Take from that netlist the fan-in cone of every new or changed register
+   into the routed database, by register, port and macro pin names, and
+   remove the gates of the old cones that then drive nothing.
+3. Place the new cells at the centre of the pins they connect to, in the
+   registers' stretch of the central band, and legalize only them. Every
+   cell of release 1.1 stays where it is.
+4. Put ``irq`` on the west edge, in the free slot nearest to the AXI4-Lite
+   pins, on the layer and track pitch of its neighbours.
+5. Swap the new flops to their scan twins and insert them into the top's
+   own chain whose flops lie nearest, at the link that adds the least
+   wire. The top's chains hold 851, 852, 852 and 772 flops, so the longest
+   stays far below 1,500.
+6. Connect each new flop's clock to the clk_div2 leaf net of its nearest
+   register of ``rgm_regs``. The tree keeps its buffers and gains 17 sinks.
+7. Repair slew, capacitance, setup and hold of both modes on the new and
+   touched nets only, with the cells of release 1.1 held in place.
+8. Route the touched nets incrementally, fill, and write the database, the
+   GDS with the lanes merged, the parasitics and the top's hand-off views.
+
+8.3 Sign-off
+------------
+
+The ECO's top has a sign-off configuration of its own that includes the
+locked limits of ``rgm_top`` and names its start database. It keeps the
+placement, the outline, the pins and their order (``irq`` excepted) and the
+clock tree (the new sinks and the swept cells excepted, each by name).
+Its goals bound the cells added and the nets rerouted, derived from the
+synthesized size of the patch in the run record. Equivalence is proved
+against the resynthesized patched RTL. The port budget of ``irq`` is the
+AXI4-Lite figure, 0.85 ns of output delay against clk_div2 in ``func``, in
+that configuration and in the ECO's copy of the SDC.
+
+The patched bench checks each cause raising ``irq`` when enabled and not
+when masked, ``irq`` against the clearing write's response, the clear that
+meets a set, a reset of each domain in the middle of an interrupt, an
+access in the first cycle after each reset, and ``irq`` known after reset in
+the four-state run. Mutants run on the patched copy.
