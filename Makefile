@@ -27,8 +27,34 @@ include tools/pnr.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff_check.mk
+include eco/eco.mk
 
 SIGNOFF := signoff run -D variant=$(VARIANT) -D build=$(BUILD)
+
+# TOP_RELEASE=1.2 takes the top of the release 1.2 ECO (eco/), made on the
+# routed top of FLOORPLAN 1.1 in the same folder, for sign-off, hand-off and
+# the own checks. The lane is the same in both.
+TOP_RELEASE ?= 1.1
+ECO_SIGNOFF := signoff run -D build=$(BUILD) signoff/rgm_top-r12.toml
+ifeq ($(TOP_RELEASE),1.2)
+ifneq ($(FLOORPLAN),1.1)
+$(error TOP_RELEASE 1.2 is an ECO of FLOORPLAN 1.1)
+endif
+TOP_SIGNOFF   := $(ECO_SIGNOFF)
+TOP_VIEWS     := eco-handoff
+TOP_OVERRIDES := TOP_FINAL=$(BUILD)/rgm_top_eco/9_route TOP_SPEF=$(BUILD)/rgm_top_eco/reports/9_route.spef \
+                 TOP_CHAINS=$(BUILD)/rgm_top_eco/scan_chains.txt \
+                 TOP_MODE_SDC=$(BUILD)/eco/src/constraints/rgm_top.MODE.sdc \
+                 XCHECK_BENCH=$(BUILD)/eco/src/tests/checks/rgm_xcheck_tb.sv \
+                 XCHECK_RTL="$(addprefix $(BUILD)/eco/src/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rgm_top.json'))['files']))"))" \
+                 handoff_dir_rgm_top=$(BUILD)/rgm_top_eco/handoff
+else ifeq ($(TOP_RELEASE),1.1)
+TOP_SIGNOFF   := $(SIGNOFF) signoff/rgm_top.toml
+TOP_VIEWS     := top-handoff $(TOP_HANDOFF_VIEWS)
+TOP_OVERRIDES :=
+else
+$(error TOP_RELEASE is 1.1 or 1.2, not $(TOP_RELEASE))
+endif
 RUN_ARGS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', '%') for a in json.load(open('designs/rgm_top.json'))['bench']['plusargs']))")
 
 .DEFAULT_GOAL := ci
@@ -58,6 +84,11 @@ function-top:
 
 function-lane:
 	$(SIGNOFF) signoff/rgm_lane.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_lane
+
+# The bench of the release 1.2 ECO on its patched copy of the sources
+.PHONY: function-eco
+function-eco: eco-src
+	$(ECO_SIGNOFF) -j $(JOBS) --only design,bench --out $(BUILD)/signoff/function_eco
 
 # Each run of the bench in the four-state simulator. A run passes only if the
 # simulator exits 0 (a failed assertion in the RTL ends it with 1) and its
@@ -131,15 +162,19 @@ early-top: $(BUILD)/rgm_top/synth/rgm_top.v lane-handoff
 
 # Every view of both levels, then the files with their sizes
 .PHONY: handoff handoff-check
-handoff: lane-handoff top-handoff $(LANE_HANDOFF_VIEWS) $(TOP_HANDOFF_VIEWS)
+handoff: lane-handoff $(LANE_HANDOFF_VIEWS) $(TOP_VIEWS)
 	@echo "Hand-off views:"
-	@for file in $(LANE_HANDOFF_VIEWS) $(TOP_HANDOFF_VIEWS); do \
+	@for file in $(LANE_HANDOFF_VIEWS) $(if $(TOP_OVERRIDES),$(ECO_HANDOFF_VIEWS),$(TOP_HANDOFF_VIEWS)); do \
 	    printf "  %12s  %s\n" "$$(stat -L -c %s $$file)" $$file; \
 	done
 
 # The views read back and timed in fresh tool runs, as the SoC reads them.
 # It checks what is there and builds nothing, so a missing view fails it.
 handoff-check:
+	$(if $(TOP_OVERRIDES),@$(MAKE) --no-print-directory handoff-check-views $(TOP_OVERRIDES),$(handoff_check))
+
+.PHONY: handoff-check-views
+handoff-check-views:
 	$(handoff_check)
 
 # ============================================================================
@@ -147,7 +182,7 @@ handoff-check:
 # ============================================================================
 
 .PHONY: ci
-ci: lock model-test cases-check function-top function-lane sim-bench sim-handshakes sim-reset-windows checks-test flow-ci eq-lane early-lane early-top
+ci: lock model-test cases-check function-top function-lane function-eco sim-bench sim-handshakes sim-reset-windows checks-test flow-ci eq-lane early-lane early-top
 	@echo "ci: every check passed"
 
 # ============================================================================
@@ -163,10 +198,11 @@ signoff: handoff
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for level in rgm_lane rgm_top; do \
-	    $(SIGNOFF) signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$${level}_full \
+	    if [ $$level = rgm_lane ]; then run="$(SIGNOFF) signoff/rgm_lane.toml"; else run="$(TOP_SIGNOFF)"; fi; \
+	    $$run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$${level}_full \
 	        > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
 	    echo "$$level: $$(tail -n 1 $(BUILD)/signoff/$$level.log)"; \
 	done; \
-	$(MAKE) --no-print-directory checks > $(BUILD)/signoff/checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory checks $(TOP_OVERRIDES) > $(BUILD)/signoff/checks.log 2>&1 || status=1; \
 	grep -E '^checks(-[a-z-]+: (PASS|FAIL)$$|: | failed:)' $(BUILD)/signoff/checks.log; \
 	exit $$status
