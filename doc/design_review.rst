@@ -450,3 +450,146 @@ top's edges, the M7 tracks over the lanes, the strip current and the
 boundary budgets. It could not check the memories' pin positions, the
 lane's track offsets, the distance between the VDD and VSS bumps, or the
 minimum input delays and port loads, which the two documents do not give.
+
+4 Release 1.2 interrupt
+=======================
+
+The interrupt of release 1.2 changes the block's interface, so the new
+section of the datasheet (8.5) and the ECO plan (implementation plan,
+section 8) were reviewed before the RTL patch was run, against the
+requirements alone, by working concrete cases through them cycle by cycle.
+The findings are listed below, serious ones first. Each state is that of
+the run of record of release 1.2 (Run records, "Release 1.2 ECO").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - State
+   * - R1
+     - The plan's formula read as one mask a cause. Clearing overrun in
+       ``LANE_STS[2]`` while ``LANE_STS[5]`` also holds it would drop
+       ``irq`` for two cycles, and so would clearing one ``SEQ_STS`` bit
+       of two, or writing 0.
+     - serious
+     - The masks are a lane and a bit each, taken from the write data
+       (``seq_sts_clr`` holds the written bits, and the lane mask is the
+       lane select and ``lane_cfg_data`` bits of a write to word 0x80).
+       Plan 8.1 gives the formula, and datasheet 8.5 states that a cause
+       held elsewhere keeps ``irq`` high.
+     - Bench run ``irq``: two lanes with the same bit, one cleared; one of
+       two ``SEQ_STS`` bits cleared; writes of 0; a WEIGHT write with data
+       7 to a lane whose status is set.
+     - open
+   * - R2
+     - Scan flops invert, so inserting the new flops changes a chain's
+       length and the inversions of every later flop, and nothing would
+       rewrite the chain list or shift the ECO's chains.
+     - serious
+     - The ECO rewrites the chain list with each flop's inversions, and
+       the scan shift check runs through all 36 chains of the ECO's
+       netlist from that list.
+     - Own check scan shift on the ECO top.
+     - open
+   * - R3
+     - All new flops on one leaf net load its buffer and move the release
+       1.1 sinks on it, and the new clk_core to clk_div2 pairs (lane
+       ``sts_flags`` and ``seq_sts`` into ``irq``) would not be measured.
+     - serious
+     - A leaf takes at most four new sinks, on the nearest ungated
+       clk_div2 leaves. The skew check reads every exchanging pair of
+       clk_core and clk_div2 on the ECO's top, the new ones included.
+     - Own check clock skew on the ECO top; sign-off clocks check.
+     - open
+   * - R4
+     - ``irq`` leaves a flop in the band for a pin on the west edge inside
+       the 0.85 ns budget, with no stated route, and its slot is known only
+       after the run.
+     - moderate
+     - The slot is the free M4 track on the west edge nearest to the middle
+       of the AXI4-Lite pins, and the integration notes give the one that
+       the run of record took. Repair buffers the route, and sign-off's
+       port budget of ``irq`` is 0.85 ns as for AXI4-Lite. The west edge
+       and the budget follow the customer's statement for the ECO.
+     - Sign-off port timing of ``irq``; floorplan check of pin sides.
+     - open
+   * - R5
+     - With the registers' synchronous reset ``irq`` cannot be 0 at the
+       first core edge after ``rst_core_n``, as 8.5 said.
+     - moderate
+     - 8.5 now gives the edges that the design takes: the second core edge
+       after an assertion in phase 1 or 3, the third in phase 0 or 2,
+       since clk_div2 passes every core edge in reset (datasheet 1.2).
+     - Bench run ``irq``: a core reset in mid-interrupt in each phase.
+     - open
+   * - R6
+     - 8.5 said ``irq`` is high while a bit is set in both registers,
+       which its own meeting case and the late ``LANE_STS`` read contradict,
+       and gave no order between a set and a clear.
+     - moderate
+     - ``irq`` is defined as a register that follows the registers one
+       clk_div2 cycle late, leaving out the bits being cleared. A bit set
+       and cleared by the same write follows the clear, and the late read
+       is stated.
+     - Bench run ``irq``: the meeting sweep.
+     - open
+   * - R7
+     - Nothing showed that the multicycle paths of release 1.1 reach the
+       new ``irq`` endpoint.
+     - moderate
+     - They do: the exceptions from ``seq_sts`` and through the lanes'
+       ``sts_flags`` pins go to the clock clk_div2, so they take every
+       new reader. Their reason, that the sources load only on clk_div2
+       edges, is asserted in the RTL of release 1.1 for every reader.
+     - Sign-off timing of the ECO top; the RTL assertions in every bench
+       run.
+     - open
+   * - R8
+     - The cone of ``axil_rdata[4:0]`` is the read multiplexer of every
+       register, including the C-plane read data from clk_fh, so the ECO
+       rebuilds gates on a crossing.
+     - moderate
+     - Kept: the patch's synthesis decides the cones, and the qualified
+       crossing of ``cps_rdata`` keeps its structure in the new gates. The
+       size goals are derived from the synthesized cones themselves.
+     - Sign-off crossings and equivalence on the ECO top; goals
+       cells_added and nets_rerouted.
+     - open
+   * - R9
+     - The plan lacked the shift constraint of ``irq``, the hand-off views
+       with ``irq``, CI on the patched copy and the review itself.
+     - moderate
+     - The ECO's shift SDC bounds ``irq`` with the other data outputs, its
+       hand-off views are written from the ECO's database, CI runs the
+       patched bench, and this section holds the review.
+     - CI; hand-off check of the ECO's views.
+     - open
+   * - R10
+     - A write without all four strobes to ``IRQ_EN`` or ``IRQ_STS``, and
+       word 0x80 of a lane's configuration space, were not stated.
+     - minor
+     - Such a write is not performed and answers SLVERR, as every write
+       does (8.1), and the masks and the enable load come from performed
+       writes only. Word 0x80 is the lane's status word, now stated in 8.3.
+     - Bench run ``irq``: writes with partial strobes.
+     - open
+   * - R11
+     - The low byte of ``ID`` was called the release and the register map's
+       revision, and 1.0's map at 0x0004 and 0x000C was not stated.
+     - minor
+     - It is the register map's revision, and both addresses are unmapped
+       before release 1.2 (8.5).
+     - Bench run ``irq``: ``ID`` in the first cycle after each reset.
+     - open
+   * - R12
+     - desc_mismatch is set after every core reset, and after a parser reset
+       at each symbol until a handover, which 8.5 did not warn of.
+     - minor
+     - 8.5 states both.
+     - None needed (text).
+     - open

@@ -498,6 +498,8 @@ Word *a*       Name      Reset        Data
 0x40 + *g*     GAIN      0x4000       15:0 gain table entry *g* (0 to 15)
 ============== ========= ============ ==========================================
 
+Word 0x80 is the lane's status word, which ``LANE_STS[L]`` also writes: a
+write there clears status bits exactly as a write of ``LANE_STS[L]`` does.
 Weights of a set at or above ``SSB_WEIGHT_SETS`` are not stored. A write to a
 weight or gain changes the tones that the lane computes from at most 8 cycles
 after the write takes effect, and a tone computed in between may use either
@@ -520,9 +522,11 @@ its SSB blocks.
 
 From release 1.2 the block raises a level interrupt, ``irq``, while an
 enabled error status is set. ``IRQ_STS`` shows the sticky status bits that
-the interrupt can report, and ``IRQ_EN`` selects them. ``irq`` is high while
-some bit is 1 in both registers. It comes from a register on clk_div2, and
-the SoC samples it as a level.
+the interrupt can report, and ``IRQ_EN`` selects them. ``irq`` is a register
+on clk_div2. At each clk_div2 edge it takes the OR of the bits that are 1 in
+both registers, leaving out the bits that a clearing write in progress is
+about to clear, so it follows the registers one clk_div2 cycle late. The SoC
+samples it as a level.
 
 The bits of ``IRQ_STS`` are listed below. Each is the OR of sticky bits in
 the status registers, unmasked by ``IRQ_EN``, so it is cleared only by
@@ -539,8 +543,10 @@ Bit Name           Set while
 === ============== ==========================================================
 
 ``IRQ_EN`` is reset to 0, so ``irq`` stays low after a reset until software
-enables a cause. Bits 31:5 of both registers read 0. Writes to ``IRQ_STS``
-are ignored, with OKAY.
+enables a cause. Bits 31:5 of both registers read 0. A write to ``IRQ_STS``
+changes nothing and answers OKAY, or SLVERR without all four byte strobes,
+as every write does (8.1). A write to ``IRQ_EN`` without them is not
+performed and leaves ``irq`` as it was.
 
 The timing of ``irq`` is given below in clk_div2 edges. Edge *n* is the
 clk_div2 edge at which a status register first holds a newly set bit, and
@@ -555,23 +561,37 @@ edge *r* is the one at which ``axil_bvalid`` rises for a write.
 * Clear. A write that leaves no bit set in both registers, by clearing status
   bits in ``SEQ_STS`` or ``LANE_STS[i]`` or by clearing bits of ``IRQ_EN``,
   makes ``irq`` fall at edge *r*. A handler that clears the last cause and
-  waits for the write response therefore never sees the old level. A write
-  to ``IRQ_EN`` that enables a bit that is set makes ``irq`` rise at edge *r*.
+  waits for the write response therefore never sees the old level at the
+  pin. A write to ``IRQ_EN`` that enables a bit that is set makes ``irq``
+  rise at edge *r*. The clear applies to each lane and bit that it names
+  alone: a cause that another lane still holds keeps ``irq`` high. A status
+  read can show a cleared ``LANE_STS`` bit for one clk_div2 cycle after
+  *r*, while ``irq`` is already low. A bit that is set and cleared by the
+  same write follows the clear.
 * Clear meeting a set. A status event that the sequencer registers in the
   clk_div2 cycle that ends at edge *r*, or that a lane registers after edge
   *r*, is kept: the bit stays set although the write cleared it. ``irq``
   still falls at edge *r*, and rises again at edge *r* + 1 for ``SEQ_STS``
   and at edge *r* + 2 for ``LANE_STS``. The handler then sees a new
   interrupt for the new event. An event registered earlier is cleared.
-* Reset. From the first core edge after ``rst_core_n`` is asserted, ``irq``
-  is 0, and it stays 0 after release until a cause is enabled and set.
-  ``rst_fh_n`` does not change ``irq``. A descriptor buffer that it discards
-  sets desc_mismatch later (section 9), which raises ``irq`` if enabled.
+* Reset. clk_div2 passes every core edge during a core reset (1.2). ``irq``
+  is 0 from the second core edge after ``rst_core_n`` is asserted in phase 1
+  or 3, and from the third after it is asserted in phase 0 or 2, and it
+  stays 0 after release until a cause is enabled and set. ``rst_fh_n`` does
+  not change ``irq``.
 
-Software tells release 1.2 from earlier releases by the ``ID`` register. Its
-low byte, the revision of the register map in ASCII, is 0x32 from release 1.2
-and 0x31 in releases 1.0 and 1.1, which have neither ``irq`` nor the two
-registers and read 0 at their addresses.
+The first symbol after every core reset takes the default descriptor and
+sets desc_mismatch (section 9), which raises ``irq`` once that cause is
+enabled. After ``rst_fh_n`` each symbol sets desc_mismatch again until the
+parser has been handed a buffer, so a handler that enables desc_mismatch
+should clear it once the parser is running again. ``irq`` toggles freely in
+``shift``, and the SoC must ignore it while ``scan_mode`` is 1.
+
+Software tells release 1.2 from earlier releases by the ``ID`` register.
+Its low byte is the revision of the register map in ASCII: 0x31 for
+releases 1.0 and 1.1, whose maps are equal, and 0x32 from release 1.2. In
+releases 1.0 and 1.1 the addresses 0x0004 and 0x000C are unmapped, so they
+read 0 and ignore writes, and the block has no ``irq``.
 
 9 Resets
 ========

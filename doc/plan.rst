@@ -1073,8 +1073,11 @@ is a patch in ``eco/`` that the build applies to a copy of the sources.
 
 The change lies in ``rgm_regs`` (clk_div2) and in the port list of
 ``rgm_top``. ``irq`` is the output of a register. Its next state is the OR
-over the five causes of the cause, the enable and the inverse of a clear
-mask. The masks make ``irq`` fall at the edge of the clearing write's
+over the five causes *c* of the enable *e*\ :sub:`c` and, over the sources
+*s* of the cause (the ``SEQ_STS`` bit, or the bit of each of the eight
+lanes), of the status *s*\ :sub:`c` and the inverse of its own clear mask.
+A mask is one source's bit of one write, taken from the write data, so a
+clear never hides a cause that another lane or bit still holds. The masks make ``irq`` fall at the edge of the clearing write's
 response, although the status registers fall later. The figures follow the
 sequence of a clear in release 1.1, counted in clk_div2 edges from the edge
 *E*\ :sub:`0` at which the engine starts the write.
@@ -1096,15 +1099,16 @@ value. For ``SEQ_STS`` that is the edge *E*\ :sub:`2`, and ``seq_sts_clr``
 itself serves as the mask. For ``LANE_STS`` it is *E*\ :sub:`2` and
 *E*\ :sub:`3`. At *E*\ :sub:`2` the mask is decoded from ``lane_cfg_we``,
 ``lane_cfg_addr`` (the status word, 0x80) and ``lane_cfg_data``, and at
-*E*\ :sub:`3` from a copy of the lane select and the three data bits taken at
-*E*\ :sub:`2` (11 new flops). For ``IRQ_EN`` the next state takes the write
+*E*\ :sub:`3` from a copy of the lane select taken at *E*\ :sub:`2` (8 new
+flops) and ``lane_cfg_data``, which holds until the next lane write loads it
+at *E*\ :sub:`3` at the earliest. For ``IRQ_EN`` the next state takes the write
 data in the cycle of the load. An event that meets the clear is kept by the
 status registers as in release 1.1, so the bit shows again once the mask
 ends, which gives the datasheet's edges *r* + 1 and *r* + 2. The ``ID``
 value changes to 0x52474D32.
 
 The new registers are ``irq`` (1 flop), ``irq_en`` (5) and the late lane
-clear (11), 17 flops on clk_div2 with the registers' synchronous reset. The
+clear (8), 14 flops on clk_div2 with the registers' synchronous reset. The
 read data register ``axil_rdata`` gains the two new words, and the new
 reads change its bits 4:0 only. Both paths of the new cone from the status
 ports into clk_div2 fall under the multicycle paths that release 1.1
@@ -1131,7 +1135,7 @@ scripted stage that starts from the database that the build makes.
    wire. The top's chains hold 851, 852, 852 and 772 flops, so the longest
    stays far below 1,500.
 6. Connect each new flop's clock to the clk_div2 leaf net of its nearest
-   register of ``rgm_regs``. The tree keeps its buffers and gains 17 sinks.
+   register of ``rgm_regs``. The tree keeps its buffers and gains 14 sinks.
 7. Repair slew, capacitance, setup and hold of both modes on the new and
    touched nets only, with the cells of release 1.1 held in place.
 8. Route the touched nets incrementally, fill, and write the database, the
