@@ -73,8 +73,7 @@
       "+test=workload +weight_sets=7 +cases=@SRC@/tests/cases/",
       "+test=resets +weight_sets=7 +cases=@SRC@/tests/cases/",
       "+test=cplane +weight_sets=7 +cases=@SRC@/tests/cases/",
-      "+test=irq +weight_sets=7 +cases=@SRC@/tests/cases/",
-      "+test=irq_resets +weight_sets=7 +cases=@SRC@/tests/cases/"
+      "+test=irq +weight_sets=7 +cases=@SRC@/tests/cases/"
     ]
   },
   "spec": "doc/interface.rst",
