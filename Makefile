@@ -177,12 +177,17 @@ handoff-check:
 handoff-check-views:
 	$(handoff_check)
 
+# The own checks on the top of TOP_RELEASE
+.PHONY: release-checks
+release-checks:
+	@$(MAKE) --no-print-directory checks $(TOP_OVERRIDES)
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
 .PHONY: ci
-ci: lock model-test cases-check function-top function-lane function-eco sim-bench sim-handshakes sim-reset-windows checks-test flow-ci eq-lane early-lane early-top
+ci: lock model-test cases-check function-top function-lane function-eco eco-model-test sim-eco-lane sim-bench sim-handshakes sim-reset-windows checks-test flow-ci eq-lane early-lane early-top
 	@echo "ci: every check passed"
 
 # ============================================================================
@@ -203,6 +208,6 @@ signoff: handoff
 	        > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
 	    echo "$$level: $$(tail -n 1 $(BUILD)/signoff/$$level.log)"; \
 	done; \
-	$(MAKE) --no-print-directory checks $(TOP_OVERRIDES) > $(BUILD)/signoff/checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory release-checks > $(BUILD)/signoff/checks.log 2>&1 || status=1; \
 	grep -E '^checks(-[a-z-]+: (PASS|FAIL)$$|: | failed:)' $(BUILD)/signoff/checks.log; \
 	exit $$status

@@ -69,20 +69,36 @@ $(ECO)/edits.tcl: $(ECO)/cones.sum
 # The ECO on the routed release 1.1 top, in one session
 ECO_SDC := $(ECO_SRC)/constraints/rgm_top.func.sdc
 
-$(ECO_TOP)/9_route.sum: STAGE_VALUES = rgm_top eco
-$(ECO_TOP)/9_route.sum: $(ECO)/edits.tcl $(TOP)/9_route.odb $(TOP)/scan_chains.txt $(ECO_SDC) \
-                        $(TOP_ROUTE_COMMON) $(FLOW_DIR)/eco_top.tcl $(TOP_LANE_VIEWS) FORCE
+$(ECO_TOP)/9_eco.sum: STAGE_VALUES = rgm_top eco
+$(ECO_TOP)/9_eco.sum: $(ECO)/edits.tcl $(TOP)/9_route.odb $(TOP)/scan_chains.txt $(ECO_SDC) \
+                      $(TOP_ROUTE_COMMON) $(FLOW_DIR)/eco_top.tcl $(TOP_LANE_VIEWS) FORCE
 	$(stage_sum)
-$(ECO_TOP)/9_route.odb: PNR_THREADS = 8
-$(ECO_TOP)/9_route.odb: $(ECO_TOP)/9_route.sum
+$(ECO_TOP)/9_eco.odb: PNR_THREADS = 8
+$(ECO_TOP)/9_eco.odb: $(ECO_TOP)/9_eco.sum
 	@echo "== rgm_top ECO"
 	@mkdir -p $(ECO_TOP)/logs
 	@LEVEL=rgm_top RESULTS=$(ECO_TOP) SDC=$(ECO_SDC) LANE_VIEWS=$(LANE_VIEWS) \
 	    ECO_START=$(TOP)/9_route.odb ECO_EDITS=$(ECO)/edits.tcl ECO_CHAINS=$(TOP)/scan_chains.txt \
-	    $(call pnr_stage,$(FLOW_DIR)/eco_top.tcl,$(ECO_TOP)/logs/9_route.log) \
+	    $(call pnr_stage,$(FLOW_DIR)/eco_top.tcl,$(ECO_TOP)/logs/9_eco.log) \
+	    || { tail -25 $(ECO_TOP)/logs/9_eco.log; exit 1; }
+	@grep -E '^ECO: [0-9]' $(ECO_TOP)/logs/9_eco.log
+$(ECO_TOP)/scan_chains.txt $(ECO_TOP)/eco_changes.txt: $(ECO_TOP)/9_eco.odb ;
+
+# The last misses, shift-mode hold at the new ends, by pads on the routed ECO
+ECO_SHIFT_SDC := $(ECO_SRC)/constraints/rgm_top.shift.sdc
+
+$(ECO_TOP)/9_route.sum: STAGE_VALUES = rgm_top eco shift hold
+$(ECO_TOP)/9_route.sum: $(ECO_TOP)/9_eco.odb $(ECO_SHIFT_SDC) $(TOP_ROUTE_COMMON) $(FLOW_DIR)/eco_shift_hold.tcl \
+                        $(TOP_LANE_VIEWS) FORCE
+	$(stage_sum)
+$(ECO_TOP)/9_route.odb: PNR_THREADS = 8
+$(ECO_TOP)/9_route.odb: $(ECO_TOP)/9_route.sum
+	@echo "== rgm_top ECO shift hold"
+	@LEVEL=rgm_top RESULTS=$(ECO_TOP) SDC=$(ECO_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) LANE_VIEWS=$(LANE_VIEWS) \
+	    $(call pnr_stage,$(FLOW_DIR)/eco_shift_hold.tcl,$(ECO_TOP)/logs/9_route.log) \
 	    || { tail -25 $(ECO_TOP)/logs/9_route.log; exit 1; }
-	@grep -E '^ECO: [0-9]' $(ECO_TOP)/logs/9_route.log
-$(ECO_TOP)/9_route.def $(ECO_TOP)/9_route.v $(ECO_TOP)/scan_chains.txt $(ECO_TOP)/eco_changes.txt: $(ECO_TOP)/9_route.odb ;
+	@grep -E '^ECO' $(ECO_TOP)/logs/9_route.log
+$(ECO_TOP)/9_route.def $(ECO_TOP)/9_route.v: $(ECO_TOP)/9_route.odb ;
 
 # The floorplan's settings are release 1.1's
 $(ECO_TOP)/floorplan.json: $(TOP)/floorplan.json
@@ -160,9 +176,35 @@ ECO_HANDOFF_VIEWS := $(ECO_HANDOFF)/rgm_top.gds $(ECO_HANDOFF)/rgm_top.lef \
                      $(foreach mode,$(HANDOFF_MODES),$(ECO_HANDOFF)/rgm_top.$(mode).sdc) \
                      $(ECO_MODEL_SDC)
 
+# The sign-off's frozen table must list what this build changed
+.PHONY: eco-frozen-check
+eco-frozen-check: $(ECO_TOP)/9_eco.odb
+	@$(PYTHON) scripts/eco_frozen.py $(ECO_TOP)/eco_changes.txt --check signoff/rgm_top-r12.frozen.toml
+
 .PHONY: eco-route eco-gds eco-handoff
-eco-route: $(ECO_TOP)/9_route.odb $(ECO_TOP)/floorplan.json
+eco-route: $(ECO_TOP)/9_route.odb $(ECO_TOP)/floorplan.json eco-frozen-check
 eco-gds: $(ECO_GDS)
-eco-handoff: $(ECO_HANDOFF_VIEWS) $(ECO_TOP)/floorplan.json
+eco-handoff: $(ECO_HANDOFF_VIEWS) $(ECO_TOP)/floorplan.json eco-frozen-check
 	@echo "Hand-off of the ECO's rgm_top:"
 	@for file in $(ECO_HANDOFF_VIEWS); do printf "  %12s  %s\n" "$$(stat -L -c %s $$file)" $$file; done
+
+# ============================================================================
+# Checks of the patched copy
+# ============================================================================
+
+# The copy's model, and its cases against what its generator writes
+.PHONY: eco-model-test
+eco-model-test: $(ECO_SRC)/designs/rgm_top.json
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --check
+
+# The lane's overrun and its clear meeting a set, forced inside the RTL by a
+# wrapper around the bench, which the netlist runs of sign-off cannot take
+$(ECO)/sim/irq_lane.f: $(ECO_SRC)/designs/rgm_top.json scripts/bench_files.py
+	@mkdir -p $(@D) $(BUILD)/sim
+	$(PYTHON) scripts/bench_files.py $< $@
+	echo $(ECO_SRC)/tb/rgm_tb_irq_lane.sv >> $@
+
+.PHONY: sim-eco-lane
+sim-eco-lane: $(ECO)/sim/irq_lane.f
+	$(call bench_run,$<,rgm_tb_irq_lane,+test=irq_lane +weight_sets=7 +cases=$(ECO_SRC)/tests/cases/ +period_ns=0.8138,IRQ LANE PASS,eco_irq_lane)

@@ -80,20 +80,26 @@ proc eco_reference {reference} {
         net  { return [eco_net $name] }
         port { return [[$block findBTerm $name] getNet] }
         pin {
-            set inst [$block findInst $name]
+            set inst [$block findInst [escaped $name]]
             if {$inst eq "NULL"} {
                 error "ECO: no cell $name in the database"
             }
             set iterm [$inst findITerm $pin]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block eco_net_[string map {/ _} $name]_$pin]
+                set net [odb::dbNet_create $block eco_net_[string map {/ _ [ _ ] _ \\ {}} $name]_$pin]
                 $iterm connect $net
             }
             return $net
         }
         default { error "ECO: unknown reference $reference" }
     }
+}
+
+# The database names registers with their brackets escaped, as the netlist
+# that it was read from did, so that the written netlist and parasitics agree
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]
 }
 
 proc eco_connect {iterm net} {
@@ -121,10 +127,10 @@ proc eco_register {name master output peers} {
     if {$twin eq ""} {
         error "ECO: $master has no scan twin"
     }
-    set inst [odb::dbInst_create $block $twin $name]
+    set inst [odb::dbInst_create $block $twin [escaped $name]]
     lappend new_cells $inst
     lappend new_flops $inst
-    dict set clock_peers $name $peers
+    dict set clock_peers [$inst getName] $peers
     [$inst findITerm QN] connect [eco_reference $output]
 }
 
@@ -144,7 +150,7 @@ proc eco_cell {name master connections} {
 set old_inputs {}
 proc eco_input {name pin reference} {
     global block old_inputs
-    set iterm [[$block findInst $name] findITerm $pin]
+    set iterm [[$block findInst [escaped $name]] findITerm $pin]
     if {[$iterm getNet] ne "NULL"} {
         lappend old_inputs [$iterm getNet]
     }
@@ -293,7 +299,20 @@ proc place_west_pin {name pattern} {
         -pin_size [list [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
     puts [format "ECO: %s on %s at y %.3f um, %.3f um from the middle of %s" $name $layer \
         [expr {double($best) / $dbu}] [expr {($best - $centre) / double($dbu)}] $pattern]
+
+    # The pin above it on the edge now follows it in the edge's order
+    set above ""
+    foreach pin $pins {
+        lassign $pin pin_name pin_layer y
+        if {$y > $best && ($above eq "" || $y < [lindex $above 1])} {
+            set above [list $pin_name $y]
+        }
+    }
+    if {$above ne ""} {
+        lappend ::pin_neighbours [lindex $above 0]
+    }
 }
+set pin_neighbours {}
 
 foreach bterm [$block getBTerms] {
     if {[llength [$bterm getBPins]] == 0} {
@@ -407,7 +426,7 @@ set leaf_added [dict create]
 foreach flop $new_flops {
     set nearest ""
     foreach peer [dict get $clock_peers [$flop getName]] {
-        set inst [$block findInst $peer]
+        set inst [$block findInst [escaped $peer]]
         if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
             continue
         }
@@ -439,7 +458,7 @@ set chain_lines [split [read $channel] \n]
 close $channel
 foreach line $chain_lines {
     if {[regexp {^(\d+) (\d+) (\S+) (\d+)$} $line -> chain position name inversions]} {
-        dict lappend chains $chain [string map {\\ {}} $name]
+        dict lappend chains $chain $name
     }
 }
 # The order from a link's first flop, nearest neighbour first, and the wire
@@ -509,7 +528,7 @@ foreach line $chain_lines {
         foreach flop $order {
             incr position
             incr extra
-            puts $channel "$chain $position [string map {\[ \\\[ \] \\\]} [$flop getName]] [expr {$inversions + $extra}]"
+            puts $channel "$chain $position [$flop getName] [expr {$inversions + $extra}]"
         }
     }
 }
@@ -629,6 +648,9 @@ foreach bterm [$block getBTerms] {
         puts $channel "port [$bterm getName]"
     }
 }
+foreach name $pin_neighbours {
+    puts $channel "neighbour $name"
+}
 foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
         puts $channel "added [$inst getName] [[$inst getMaster] getName]"
@@ -641,13 +663,11 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $channel
 
-save_stage 9_route
-write_def $results/9_route.def
-write_verilog $results/9_route.v
+save_stage 9_eco
 
-read_constraints [list routed_parasitics $results/reports/9_route.spef]
-stage_reports 9_route
-balance_report $results/reports/9_route_balance.txt
+read_constraints [list routed_parasitics $results/reports/9_eco.spef]
+stage_reports 9_eco
+balance_report $results/reports/9_eco_balance.txt
 if {$drc_count > 0 || [llength $unrouted] > 0} {
     error "$drc_count router violations and [llength $unrouted] nets without wires in the ECO's top"
 }

@@ -18,19 +18,17 @@ HEADER = """\
 
 
 def toml_list(names, indent="    "):
-    return "[\n" + "".join(f'{indent}"{name}",\n' for name in names) + "]"
+    return "[\n" + "".join(f"{indent}'{name}',\n" for name in names) + "]"
 
 
 def main():
     parser = argparse.ArgumentParser(description="frozen table of the ECO's sign-off")
     parser.add_argument("changes", help="eco_changes.txt of the ECO stage")
-    parser.add_argument("--neighbours", nargs="*", default=[],
-                        help="pins whose edge order names a new pin as their neighbour")
     parser.add_argument("--out", help="file to write; without it the text is compared with --check")
     parser.add_argument("--check", help="committed file that must equal the text")
     args = parser.parse_args()
 
-    removed, registers, ports = [], [], []
+    removed, registers, ports, neighbours = [], [], [], []
     for line in open(args.changes):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -41,10 +39,12 @@ def main():
             registers.append(words[1])
         elif words[0] == "port":
             ports.append(words[1])
+        elif words[0] == "neighbour":
+            neighbours.append(words[1])
     if not ports:
         sys.exit(f"{args.changes}: no new port listed")
 
-    excepted = sorted(removed) + sorted(registers) + sorted(ports) + sorted(args.neighbours)
+    excepted = sorted(removed) + sorted(registers) + sorted(ports) + sorted(neighbours)
     text = HEADER + f"""
 # The cells of release 1.1's old read and interrupt cones that the ECO
 # removed ({len(removed)}), the new registers, which are the only new sinks
