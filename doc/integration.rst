@@ -70,37 +70,46 @@ of the following.
 1.3 Clock latency
 -----------------
 
-The block's constraints count the port budgets from the mean clock arrival
-at its registers. Every tree inside the block, clk_fh and the divided clocks
-included, is balanced to the lanes' mean register arrival. The SoC must clock
-the partner registers that exchange data with the block's ports (beamformer,
-AXI4-Lite fabric, timing unit, C-plane MAC and iFFTs) with the same latency,
-measured from the block's clock pins. An offset beyond the tolerance comes
-out of the SoC's side of the port budgets.
+The block's constraints count the budgets of each port from the mean clock
+arrival at the registers of the port's own clock. Every tree inside the
+block is balanced to the lanes' mean register arrival at SS except
+clk_div4's, whose registers arrive 36.0 ps later there. The SoC must clock
+the partner registers that exchange data with the block's ports with the
+latency of the port's clock below, measured from the block's clock pins. An
+offset beyond the tolerance comes out of the SoC's side of the port
+budgets.
 
-The latency and its tolerance are listed below for each corner. The routed
-figures are the mean register arrival of clk_core that sign-off's clocks
-check measures, the reference of the port budgets, in the top's run of
-record of release 1.1 (rgm_top-r11, commit 28980d1).
+The latencies are listed below for each clock and corner (SS 0.63 V 100 C,
+TT 0.70 V 25 C, FF 0.77 V 0 C). Each is the mean register arrival of the
+clock at the top's registers, midway between early and late arrival, as
+sign-off's clocks check measures it, in the sign-off timing sessions of
+the top's layout of record of release 1.1 (rgm_top-r11, commit 28980d1;
+Run records, "Release 1.1 top, clock latency by clock and corner").
+Release 1.2 keeps that tree and adds 14 sinks on four clk_div2 leaves. The
+tolerance is ±30 ps about each clock's own latency.
 
-==================== ================ =========== =================
-Corner               Planned latency  Tolerance   Routed top
-==================== ================ =========== =================
-SS, 0.63 V, 100 C    560 ps           ± 30 ps     359.4 ps
-TT, 0.70 V, 25 C     from the tree    ± 30 ps     261.1 ps
-FF, 0.77 V, 0 C      from the tree    ± 30 ps     207.3 ps
-==================== ================ =========== =================
+=========== ===================== ========= ========= ========= ==========
+Clock       Partners              SS        TT        FF        Tolerance
+=========== ===================== ========= ========= ========= ==========
+clk_core    timing unit, iFFTs    359.4 ps  261.1 ps  207.3 ps  ± 30 ps
+clk_div2    AXI4-Lite fabric,     352.6 ps  255.2 ps  202.1 ps  ± 30 ps
+            interrupt controller
+clk_div4    beamformer            395.4 ps  288.9 ps  230.3 ps  ± 30 ps
+clk_fh      C-plane MAC           368.9 ps  267.0 ps  210.5 ps  ± 30 ps
+clk_scan    tester, in ``shift``  366.2 ps  265.1 ps  209.3 ps  ± 30 ps
+=========== ===================== ========= ========= ========= ==========
 
-The planned 560 ps is 380 ps from the clock port to the lanes' clock pins
-and 180 ps inside the lane, against the block's limit of 595 ps. In the
-same run the mean arrivals of the other clocks are clk_div2 352.6 ps,
-clk_div4 395.4 ps and clk_fh 368.9 ps at SS, and 202.1, 230.3 and 210.5 ps
-at FF. All lie within the tolerance of clk_core's but clk_div4 at SS, which
-arrives 36.0 ps after it. The skew between the registers of clk_core and
-clk_div4 that exchange data is 45.2 ps at worst, within the specification's
-100 ps (Run records, "Top, clock skew and insertion"). The macros' clock pins load the trees
-through their typical-only views. The tolerance is the balance that the
-block keeps between its trees.
+The planned latency of clk_core at SS is 560 ps, 380 ps from the clock port
+to the lanes' clock pins and 180 ps inside the lane, against the block's
+limit of 595 ps. Every register of the top lies within the tolerance of its
+clock's latency at every corner, the widest being clk_scan's at SS, from
+-18.9 to +29.0 ps. The lanes' registers, read flat, lie within it at SS
+and TT. At FF they arrive 14.1 to 30.1 ps after the mean of the top's
+clk_core registers, so the latest is 0.1 ps outside, which stays an open
+point. The skew between the registers of clk_core and clk_div4 that
+exchange data is 45.2 ps at worst, within the specification's 100 ps (Run
+records, "Top, clock skew and insertion"). The macros' clock pins load the
+trees through their typical-only views.
 
 2 Ports
 =======
@@ -121,6 +130,7 @@ Prefix         Clock     Direction  Outside (ns) Window (ns)  Inside (ns)
 ``div_phase``  clk_core  out        0.325        0.8138       0.489
 ``cp_``        clk_fh    in, out    1.02         2.56         1.54
 ``axil_``      clk_div2  in, out    0.85         1.6276       0.778
+``irq``        clk_div2  out        0.85         1.6276       0.778
 ``sym_``       clk_core  in         0.445        0.8138       0.369
 ``scan_out``   clk_core  out        0.20         0.8138       0.614
 ============== ========= ========== ============ ============ ============
@@ -128,7 +138,9 @@ Prefix         Clock     Direction  Outside (ns) Window (ns)  Inside (ns)
 The ``axil_`` budgets in and out add to 1.70 ns, more than the clk_div2
 period. Every ``axil_`` output therefore comes straight from a register.
 ``div_phase`` also comes straight from a register on clk_core, and the SoC
-samples it with a clk_core register. ``scan_out`` carries no data in
+samples it with a clk_core register. ``irq`` (release 1.2) goes to the
+interrupt controller in the same control fabric, so it takes the AXI4-Lite
+budget, and it comes from a register on clk_div2 through buffers only. ``scan_out`` carries no data in
 ``func`` and is bounded only so that no port is left untimed. Its bound
 leaves the chains of the far lanes the 370 um along the band to the west
 edge in release 1.1, where the chain ports moved from the south edge, and
@@ -166,8 +178,14 @@ North   1,025 ``bf_data`` over the column of the two lanes that take each
 South   288   ``ifft_data``, ``ifft_ant`` and ``ifft_valid`` under the
               column of the two lanes that drive them
 West    288   clocks, resets, C-plane, AXI4-Lite, symbol timing,
-              ``div_phase`` and every scan port, beside the central band
+              ``div_phase`` and every scan port, beside the central band,
+              and ``irq`` from release 1.2 (289 ports)
 ======= ===== ============================================================
+
+Release 1.2 puts ``irq`` on the free M4 track of the west edge nearest to
+the middle of the AXI4-Lite pins, at y = 111.468 um, between
+``axil_wdata[3]`` (110.988 um) and ``div_phase[1]`` (111.900 um). Every other
+pin keeps its shape and place.
 
 Release 1.0 placed the lanes' chain ports (``scan_in`` and ``scan_out``
 0 to 31) on the south edge under the lane columns, and its west edge held
@@ -395,13 +413,14 @@ check holds.
      - set_multicycle_path ``-setup 2 -start``, ``-hold 1 -start``
      - ``u_seq.seq_sts`` to clk_div2
      - ``seq_sts`` changes only at clk_div2 edges, and ``rgm_regs`` reads it
-       on clk_div2.
+       on clk_div2, also into ``irq`` from release 1.2.
      - Phase assertion in ``rgm_seq``.
    * - E12
      - top, func
      - set_multicycle_path ``-setup 2 -start``, ``-hold 1 -start``
      - through each lane's ``sts_flags`` pins to clk_div2
-     - A lane's status register loads on the same edges as ``seq_sts``.
+     - A lane's status register loads on the same edges as ``seq_sts``,
+       whatever register of clk_div2 reads it, ``irq`` included.
      - Phase assertion at the lane's status register in ``rgm_lane``.
    * - E13
      - top, func
@@ -688,6 +707,23 @@ several SSB indices and reloads it between their blocks, as below.
 
 PBCH bits are loaded for an SSB index between its SSB blocks, as the
 interface datasheet, section 8.4, states.
+
+7.3 Interrupt
+-------------
+
+From release 1.2, ``irq`` is a level interrupt on clk_div2 (interface
+datasheet, section 8.5). The SoC's interrupt controller samples it as a
+level, through a synchronizer of its own if it runs on another clock, and
+ignores it while ``scan_mode`` is 1. A handler reads ``IRQ_STS``, reads
+``SEQ_STS`` or ``LANE_STS[i]`` for the causes that it shows, clears them by
+writing 1s, and returns after the write response. ``irq`` is already low at
+that response unless a cause is still set, so the handler never sees the
+old level. An event that meets the clear raises ``irq`` again one or two
+clk_div2 cycles later, which the handler takes as a new interrupt.
+Software tells release 1.2 by the ``ID`` value 0x52474D32 before it enables
+any cause in ``IRQ_EN``. After each core reset ``IRQ_EN`` is 0, and the
+first symbol sets desc_mismatch, so a driver should clear ``SEQ_STS`` before
+it enables that cause.
 
 8 Scan
 ======
