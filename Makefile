@@ -34,7 +34,7 @@ SIGNOFF := signoff run -D variant=$(VARIANT) -D build=$(BUILD)
 # TOP_RELEASE=1.2 takes the top of the release 1.2 ECO (eco/), made on the
 # routed top of FLOORPLAN 1.1 in the same folder, for sign-off, hand-off and
 # the own checks. The lane is the same in both.
-TOP_RELEASE ?= 1.1
+TOP_RELEASE ?= 1.2
 ECO_SIGNOFF := signoff run -D build=$(BUILD) signoff/rgm_top-r12.toml
 ifeq ($(TOP_RELEASE),1.2)
 ifneq ($(FLOORPLAN),1.1)

@@ -208,3 +208,7 @@ $(ECO)/sim/irq_lane.f: $(ECO_SRC)/designs/rgm_top.json scripts/bench_files.py
 .PHONY: sim-eco-lane
 sim-eco-lane: $(ECO)/sim/irq_lane.f
 	$(call bench_run,$<,rgm_tb_irq_lane,+test=irq_lane +weight_sets=7 +cases=$(ECO_SRC)/tests/cases/ +period_ns=0.8138,IRQ LANE PASS,eco_irq_lane)
+
+# ------------------------------------------------------------ picture
+$(IMAGES)/rgm_top_eco_routed.png: PICTURE_WIDTH = 640
+$(IMAGES)/rgm_top_eco_routed.png: export HIDE_LAYERS = M8 M9 V7 V8 V9 Pad

@@ -162,12 +162,12 @@ reason = "the reset synchronizers are bypassed in the shift mode, so each reset 
 # ============================================================================
 
 # The patch synthesizes to 349 cells (335 in the copied cones, 14 flops) on
-# 502 nets. Each cell may bring two repair or hold buffers, and each net may
-# be cut once by one (Run records, "Release 1.2 ECO").
+# 502 nets. Each cell may bring two repair or hold buffers, and each buffer
+# drives a net of its own (Run records, "Release 1.2 ECO").
 [[goal]]
 figure = "cells_added"
 max = 1047
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1004
+max = 1200
