@@ -23,6 +23,7 @@ rgm_top      three runs, 7b1c294 30 of 30     18 of 20      pass, 2 survivors
 rgm_lane     three runs, 7b1c294 26 of 30     18 of 20      pass, 6 survivors
 rgm_lane     three runs, 311512e 27 of 30     19 of 20      pass, 4 survivors
 rgm_top      three runs, 3f38f6b 30 of 30     18 of 20      pass, 2 survivors
+rgm_top-r12  four runs, 61d1d46  30 of 30     19 of 20      pass, 1 survivor
 ============ =================== ============ ============= =====================================
 
 The first runs left most weight registers untested, because the bench used
@@ -58,6 +59,12 @@ one cycle later for the odd RE                 reads of its own readout, which n
 rgm_lane_reorder.sv:196, bank 1 enabled while  adds reads of an idle bank whose data nothing uses; the
 idle                                           cost is power only
 ============================================== ==========================================================
+
+The run on release 1.2's patched copy (sign-off configuration
+rgm_top-r12, the bench with the ``irq`` run, trial sign-off before the run
+of record) drew mutants over the patched RTL. Its one survivor is the
+``rgm_cplane.sv:530`` acknowledge above; none lies in the new logic of
+``rgm_regs``.
 
 The last four would be visible to a bench of the lane alone that drives its
 pins outside what the top produces. The project tests the lane where it
