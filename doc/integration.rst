@@ -758,9 +758,15 @@ scan capture is not signed off.
 ---------
 
 Each level's views are written from its routed database into
-``build/r11/rgm_lane/handoff/`` and ``build/r11/rgm_top/handoff/`` by
-``make handoff`` (``build/rgm_lane/handoff/`` and ``build/rgm_top/handoff/``
-for release 1.0, with ``FLOORPLAN=1.0``), and none of them is committed. The corners are those of the
+``build/r11/rgm_lane/handoff/`` and, for release 1.2, the ECO's
+``build/r11/rgm_top_eco/handoff/`` by ``make handoff``
+(``build/r11/rgm_top/handoff/`` for release 1.1 with ``TOP_RELEASE=1.1``,
+and ``build/rgm_lane/handoff/`` and ``build/rgm_top/handoff/`` for release
+1.0 with ``FLOORPLAN=1.0``), and none of them is committed. Release 1.2's
+top views carry ``irq``, and its mode SDC files are the ECO's patched
+constraints, which add ``irq``'s budgets. Its top views are built by
+``eco-handoff`` where the table below names ``top-handoff`` or
+``handoff``. The corners are those of the
 kit's cells, SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at
 0.77 V and 0 C. A view that needs a run of the layout tool is written
 again only when the content of its inputs changes. The views of both
