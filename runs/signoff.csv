@@ -57,3 +57,18 @@ rgm_top-r11,setup_slack_ns,0.067196
 rgm_top-r11,synth_cells,12603
 rgm_top-r11,timed_endpoints,24980
 rgm_top-r11,wire_length_um,484459
+rgm_top-r12,bench_symbol_cycles,32768
+rgm_top-r12,cell_area_um2,3986.24
+rgm_top-r12,core_area_um2,86668.2
+rgm_top-r12,die_area_um2,87525.4
+rgm_top-r12,excepted_endpoints,9612
+rgm_top-r12,exceptions,35
+rgm_top-r12,hold_slack_ns,0.012081
+rgm_top-r12,max_delays_ns,8.4414
+rgm_top-r12,multicycles,10
+rgm_top-r12,period_ns,0.8138
+rgm_top-r12,power_mw,238.503
+rgm_top-r12,setup_slack_ns,0.067195
+rgm_top-r12,synth_cells,12265
+rgm_top-r12,timed_endpoints,25038
+rgm_top-r12,wire_length_um,491167
