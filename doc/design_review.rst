@@ -459,7 +459,9 @@ section of the datasheet (8.5) and the ECO plan (implementation plan,
 section 8) were reviewed before the RTL patch was run, against the
 requirements alone, by working concrete cases through them cycle by cycle.
 The findings are listed below, serious ones first. Each state is that of
-the run of record of release 1.2 (Run records, "Release 1.2 ECO").
+the run of record of release 1.2 at commit 5d4c72f, its sign-off runs and
+its own checks (Run records, "Sign-off run of record", section 7, and
+"Release 1.2 ECO"). R12 is a change of text and passes by its reading.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +487,7 @@ the run of record of release 1.2 (Run records, "Release 1.2 ECO").
      - Bench run ``irq``: two lanes with the same bit, one cleared; one of
        two ``SEQ_STS`` bits cleared; writes of 0; a WEIGHT write with data
        7 to a lane whose status is set.
-     - open
+     - passes
    * - R2
      - Scan flops invert, so inserting the new flops changes a chain's
        length and the inversions of every later flop, and nothing would
@@ -495,7 +497,7 @@ the run of record of release 1.2 (Run records, "Release 1.2 ECO").
        the scan shift check runs through all 36 chains of the ECO's
        netlist from that list.
      - Own check scan shift on the ECO top.
-     - open
+     - passes
    * - R3
      - All new flops on one leaf net load its buffer and move the release
        1.1 sinks on it, and the new clk_core to clk_div2 pairs (lane
@@ -505,7 +507,7 @@ the run of record of release 1.2 (Run records, "Release 1.2 ECO").
        clk_div2 leaves. The skew check reads every exchanging pair of
        clk_core and clk_div2 on the ECO's top, the new ones included.
      - Own check clock skew on the ECO top; sign-off clocks check.
-     - open
+     - passes
    * - R4
      - ``irq`` leaves a flop in the band for a pin on the west edge inside
        the 0.85 ns budget, with no stated route, and its slot is known only
@@ -517,7 +519,7 @@ the run of record of release 1.2 (Run records, "Release 1.2 ECO").
        port budget of ``irq`` is 0.85 ns as for AXI4-Lite. The west edge
        and the budget follow the customer's statement for the ECO.
      - Sign-off port timing of ``irq``; floorplan check of pin sides.
-     - open
+     - passes
    * - R5
      - With the registers' synchronous reset ``irq`` cannot be 0 at the
        first core edge after ``rst_core_n``, as 8.5 said.
@@ -526,7 +528,7 @@ the run of record of release 1.2 (Run records, "Release 1.2 ECO").
        after an assertion in phase 1 or 3, the third in phase 0 or 2,
        since clk_div2 passes every core edge in reset (datasheet 1.2).
      - Bench run ``irq``: a core reset in mid-interrupt in each phase.
-     - open
+     - passes
    * - R6
      - 8.5 said ``irq`` is high while a bit is set in both registers,
        which its own meeting case and the late ``LANE_STS`` read contradict,
@@ -537,7 +539,7 @@ the run of record of release 1.2 (Run records, "Release 1.2 ECO").
        and cleared by the same write follows the clear, and the late read
        is stated.
      - Bench run ``irq``: the meeting sweep.
-     - open
+     - passes
    * - R7
      - Nothing showed that the multicycle paths of release 1.1 reach the
        new ``irq`` endpoint.
@@ -548,7 +550,7 @@ the run of record of release 1.2 (Run records, "Release 1.2 ECO").
        edges, is asserted in the RTL of release 1.1 for every reader.
      - Sign-off timing of the ECO top; the RTL assertions in every bench
        run.
-     - open
+     - passes
    * - R8
      - The cone of ``axil_rdata[4:0]`` is the read multiplexer of every
        register, including the C-plane read data from clk_fh, so the ECO
@@ -559,7 +561,7 @@ the run of record of release 1.2 (Run records, "Release 1.2 ECO").
        size goals are derived from the synthesized cones themselves.
      - Sign-off crossings and equivalence on the ECO top; goals
        cells_added and nets_rerouted.
-     - open
+     - passes
    * - R9
      - The plan lacked the shift constraint of ``irq``, the hand-off views
        with ``irq``, CI on the patched copy and the review itself.
@@ -568,7 +570,7 @@ the run of record of release 1.2 (Run records, "Release 1.2 ECO").
        hand-off views are written from the ECO's database, CI runs the
        patched bench, and this section holds the review.
      - CI; hand-off check of the ECO's views.
-     - open
+     - passes
    * - R10
      - A write without all four strobes to ``IRQ_EN`` or ``IRQ_STS``, and
        word 0x80 of a lane's configuration space, were not stated.
@@ -577,7 +579,7 @@ the run of record of release 1.2 (Run records, "Release 1.2 ECO").
        does (8.1), and the masks and the enable load come from performed
        writes only. Word 0x80 is the lane's status word, now stated in 8.3.
      - Bench run ``irq``: writes with partial strobes.
-     - open
+     - passes
    * - R11
      - The low byte of ``ID`` was called the release and the register map's
        revision, and 1.0's map at 0x0004 and 0x000C was not stated.
@@ -585,11 +587,11 @@ the run of record of release 1.2 (Run records, "Release 1.2 ECO").
      - It is the register map's revision, and both addresses are unmapped
        before release 1.2 (8.5).
      - Bench run ``irq``: ``ID`` in the first cycle after each reset.
-     - open
+     - passes
    * - R12
      - desc_mismatch is set after every core reset, and after a parser reset
        at each symbol until a handover, which 8.5 did not warn of.
      - minor
      - 8.5 states both.
      - None needed (text).
-     - open
+     - passes

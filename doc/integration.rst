@@ -82,28 +82,31 @@ budgets.
 The latencies are listed below for each clock and corner (SS 0.63 V 100 C,
 TT 0.70 V 25 C, FF 0.77 V 0 C). Each is the mean register arrival of the
 clock at the top's registers, midway between early and late arrival, as
-sign-off's clocks check measures it, in the sign-off timing sessions of
-the top's layout of record of release 1.1 (rgm_top-r11, commit 28980d1;
-Run records, "Release 1.1 top, clock latency by clock and corner").
-Release 1.2 keeps that tree and adds 14 sinks on four clk_div2 leaves. The
+sign-off's clocks check measures it, in the run of record of release 1.2
+(rgm_top-r12, commit 5d4c72f). Release 1.2 keeps release 1.1's tree and
+adds 14 sinks on four clk_div2 leaves, which moved clk_div2's mean by
+1.9 ps at SS and the others by 0.5 ps at most (release 1.1's figures are in
+Run records, "Release 1.1 top, clock latency by clock and corner"). The
 tolerance is ±30 ps about each clock's own latency.
 
 =========== ===================== ========= ========= ========= ==========
 Clock       Partners              SS        TT        FF        Tolerance
 =========== ===================== ========= ========= ========= ==========
-clk_core    timing unit, iFFTs    359.4 ps  261.1 ps  207.3 ps  ± 30 ps
-clk_div2    AXI4-Lite fabric,     352.6 ps  255.2 ps  202.1 ps  ± 30 ps
+clk_core    timing unit, iFFTs    359.6 ps  261.3 ps  207.4 ps  ± 30 ps
+clk_div2    AXI4-Lite fabric,     354.5 ps  256.7 ps  203.4 ps  ± 30 ps
             interrupt controller
-clk_div4    beamformer            395.4 ps  288.9 ps  230.3 ps  ± 30 ps
-clk_fh      C-plane MAC           368.9 ps  267.0 ps  210.5 ps  ± 30 ps
-clk_scan    tester, in ``shift``  366.2 ps  265.1 ps  209.3 ps  ± 30 ps
+clk_div4    beamformer            395.8 ps  289.2 ps  230.5 ps  ± 30 ps
+clk_fh      C-plane MAC           369.1 ps  267.1 ps  210.6 ps  ± 30 ps
+clk_scan    tester, in ``shift``  366.5 ps  265.4 ps  209.5 ps  ± 30 ps
 =========== ===================== ========= ========= ========= ==========
 
 The planned latency of clk_core at SS is 560 ps, 380 ps from the clock port
 to the lanes' clock pins and 180 ps inside the lane, against the block's
-limit of 595 ps. Every register of the top lies within the tolerance of its
-clock's latency at every corner, the widest being clk_scan's at SS, from
--18.9 to +29.0 ps. The lanes' registers, read flat, lie within it at SS
+limit of 595 ps. In release 1.1 every register of the top lies within the
+tolerance of its clock's latency at every corner, the widest being
+clk_scan's at SS, from -18.9 to +29.0 ps, and in release 1.2 the 390
+registers of clk_div2, the new ones included, lie within 9.3 ps of each
+other at SS (own skew check of the run of record). The lanes' registers, read flat, lie within it at SS
 and TT. At FF they arrive 14.1 to 30.1 ps after the mean of the top's
 clk_core registers, so the latest is 0.1 ps outside, which stays an open
 point. The skew between the registers of clk_core and clk_div4 that

@@ -65,6 +65,10 @@ flat timing check, so it took two delay cells to 22.9 ps in the views.
 
 The figures below come from a whole trial sign-off of the ECO's top built
 at commit 01c7b2d in the build folder of the session (``build/r11``). The
+run of record of release 1.2 at commit 5d4c72f rebuilt everything from an
+empty folder and gave a routed DEF equal to the trial's byte for byte, and
+the same figures in its sign-off (Run records, "Sign-off run of record",
+section 7). The
 changes, as sign-off's frozen check counts them against the release 1.1
 DEF, are listed with the goals derived from the patch's size.
 Fill is left out of these counts.
@@ -116,8 +120,8 @@ west edge.
   miss would leave the old cone in place, which the equivalence checks
   would then fail; they passed.
 * Power and drop of the ECO's top were not judged in the trial, whose
-  build held no report of the lane's sign-off; the run of record judges
-  them.
-* The hand-off views of the trial build passed ``make handoff-check`` for
-  the top; the lane's hand-off netlist was missing in that build folder,
-  so its read-back failed there, and the run of record repeats it.
+  build held no report of the lane's sign-off. The run of record judged
+  them: 238.5 mW, and 1.49% and 1.42% of drop on VDD and VSS.
+* The trial build's lane had no hand-off netlist, so its read-back failed
+  there; the run of record's build passed ``make handoff-check`` for both
+  levels.

@@ -205,3 +205,56 @@ Every other check gave the same verdict as in the run of record, where the
 record check wrote figures instead of comparing them. The DRC
 deck again ran on 36 of the lane's 54 windows and 183 of the top's 912.
 
+
+7 Release 1.2
+=============
+
+The run of record of release 1.2 is ``make signoff SIGNOFF_ARGS=--record``
+from a clean clone of commit 5d4c72f (tag ``v1.2``) with no build folder.
+It synthesized the lane and the release 1.1 top, laid both out to GDS,
+applied the ECO (resynthesis of the patched copy, cone transfer, the ECO
+stage and the shift-hold pads), wrote every hand-off view, ran the lane's
+whole sign-off, the ECO top's whole sign-off and the own checks on the
+ECO's top. It started at 21:22 and ended at 22:29, 67 minutes, with exit
+status 0. Its summary lines are below.
+
+::
+
+    rgm_lane: SIGNOFF PASS rgm_lane-r11: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    rgm_top: SIGNOFF PASS rgm_top-r12: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    checks-timing-lane: PASS
+    checks-timing-top: PASS
+    checks-skew-lane: PASS
+    checks-skew-top: PASS
+    checks-slvt-lane: PASS
+    checks-slvt-top: PASS
+    checks-scan-lane: PASS
+    checks-scan-top: PASS
+    checks-xcheck: PASS
+    checks-floorplan-lane: PASS
+    checks-floorplan-top: PASS
+    checks: every check passed
+
+The clone stood outside the folder that holds the locked limits, so the
+lock check found nothing to compare and was not applicable in both runs;
+the release run below compared it. The lane's figures came out equal to
+release 1.1's rows, and its routed DEF and the release 1.1 top's equal
+those of the session's own build. The ECO's top gave these figures.
+
+=============================== ==============================
+Figure                          rgm_top-r12
+=============================== ==============================
+Setup slack, SS                 +67.2 ps
+Hold slack, worst corner, mode  +12.1 ps (shift, FF)
+Static drop, VDD and VSS        1.49%, 1.42%
+Power of the workload           238.5 mW
+Cells added, removed            537, 129
+Cells resized, moved            0, 0
+Nets rerouted                   1,124
+Mutants caught, all, control    30 of 30, 19 of 20
+Lines and branches covered      99.4%, 97.6%
+DRC                             0 markers on 183 of 912 windows
+=============================== ==============================
+
+``make handoff-check`` then read back every view of the lane and the ECO's
+top in that build and passed.
