@@ -15,7 +15,8 @@ PINS = [("clk_core", "INPUT"), ("d", "INPUT"), ("q", "OUTPUT")]
 def make(build, **variables):
     """The hand-off check on one corner and mode of the top alone."""
     settings = {"HANDOFF_CHECK_LEVELS": "rgm_top", "HANDOFF_CHECK_CORNERS": "SS",
-                "HANDOFF_CHECK_MODES": "func", "HANDOFF_TIMING_CORNERS": "SS"}
+                "HANDOFF_CHECK_MODES": "func", "HANDOFF_TIMING_CORNERS": "SS",
+                "TOP_RELEASE": "1.1"}
     settings.update(variables)
     command = ["make", "--no-print-directory", "-f", "Makefile", "handoff-check", f"BUILD={build}"]
     command += [f"{name}={value}" for name, value in settings.items()]
