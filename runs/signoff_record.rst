@@ -258,3 +258,20 @@ DRC                             0 markers on 183 of 912 windows
 
 ``make handoff-check`` then read back every view of the lane and the ECO's
 top in that build and passed.
+
+``signoff run --release`` was then run on the ECO's top from a clean clone
+of commit f0a5715 beside the locked limits, reading the run of record's
+build through a link (``build/r11/signoff/release_top``). It took about 37
+minutes. It compared the lock, which passed, and its record check compared
+its figures with the rows that the run of record wrote. Its verdict lines
+are below.
+
+::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rgm_top-r12: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lane was not run again with ``--release``: its build, figures and
+verdicts are those of release 1.1, whose release run passed (section 6).
+
