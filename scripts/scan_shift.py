@@ -68,7 +68,34 @@ def simulation_netlist(text):
     return "`timescale 1ns/1ps\n" + text
 
 
-def bench(level, module, ports, chains, clock, settings, extra_cycles):
+def toggle_code(level, ports, toggled):
+    """Task that drives the toggled inputs at random and counts the bits
+    that change, its two calls in each cycle and its report."""
+    lines = ["  int   toggle_events;", "  int   toggled_bits;", "", "  task automatic toggle();"]
+    for name in toggled:
+        bits = ports[name][1]
+        lines.append(f"    logic [{32 * ((bits + 31) // 32) - 1}:0] {name}_random;")
+    for name in toggled:
+        bits = ports[name][1]
+        words = ", ".join(["$urandom"] * ((bits + 31) // 32))
+        lines += [f"    {name}_random = {{{words}}};",
+                  f"    toggled_bits += $countones({name} ^ {name}_random[{bits - 1}:0]);",
+                  f"    {name} = {name}_random[{bits - 1}:0];"]
+    lines += ["    toggle_events++;", "  endtask"]
+    names = ", ".join(toggled)
+    report = f"""    // Toggled inputs
+    $display("scan {level:<9} toggled {names} %0d times, %0d bit changes", toggle_events, toggled_bits);
+    if (toggled_bits == 0) begin
+      $error("scan shift {level}: the toggled inputs never changed");
+      $display("SCAN FAIL");
+      $finish;
+    end
+
+"""
+    return "\n".join(lines) + "\n", "      toggle();\n", "      #1 toggle();\n      #3;", report
+
+
+def bench(level, module, ports, chains, clock, settings, extra_cycles, toggles=()):
     scan_in = ports.get("scan_in")
     scan_out = ports.get("scan_out")
     if not scan_in or not scan_out:
@@ -81,12 +108,24 @@ def bench(level, module, ports, chains, clock, settings, extra_cycles):
     for name in settings:
         if name not in ports or ports[name][0] != "input":
             raise InputError(f"{module} has no input {name}")
+    toggled = set()
+    for prefix in toggles:
+        found = {name for name, (direction, _) in ports.items() if direction == "input" and name.startswith(prefix)}
+        if not found:
+            raise InputError(f"{module} has no input starting with {prefix}")
+        held = sorted(found & ({"scan_in", clock} | set(settings)))
+        if held:
+            raise InputError(f"{', '.join(held)} held during shift, cannot toggle")
+        toggled |= found
 
     # Each chain is filled once and then emptied, so a whole chain's worth of
     # the pattern is seen at every scan_out
     cycles = 2 * max(length for length, _ in chains.values()) + extra_cycles
     lengths = ", ".join(str(chains[chain][0]) for chain in range(width))
     parities = ", ".join(str(chains[chain][1]) for chain in range(width))
+    toggle_declarations, shift_toggle, edge_wait, toggle_report = "", "", "      #4;", ""
+    if toggled:
+        toggle_declarations, shift_toggle, edge_wait, toggle_report = toggle_code(level, ports, sorted(toggled))
 
     declarations = []
     ties = []
@@ -112,7 +151,7 @@ module scan_shift_tb;
   int   mismatches [CHAINS];
   int   first_known [CHAINS];
   int   failed;
-
+{toggle_declarations}
   initial begin
     // Shift mode and idle functional inputs
 {chr(10).join(ties)}
@@ -132,8 +171,8 @@ module scan_shift_tb;
         pattern[chain][cycle] = $urandom_range(0, 1);
         scan_in[chain] = pattern[chain][cycle];
       end
-      #5 {clock} = 1'b1;
-      #4;
+{shift_toggle}      #5 {clock} = 1'b1;
+{edge_wait}
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (first_known[chain] < 0 && !$isunknown(scan_out[chain])) begin
           first_known[chain] = cycle;
@@ -147,7 +186,7 @@ module scan_shift_tb;
       #1 {clock} = 1'b0;
     end
 
-    // One line a chain
+{toggle_report}    // One line a chain
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (mismatches[chain] != 0) begin
@@ -180,6 +219,8 @@ def main():
     parser.add_argument("--blocks", type=int, default=0, help="block instances, chains 4i to 4i+3 each")
     parser.add_argument("--clock", required=True)
     parser.add_argument("--set", action="append", default=[], help="PORT=VALUE held during shift")
+    parser.add_argument("--toggle", action="append", default=[], metavar="PREFIX",
+                        help="inputs starting with PREFIX take random values while the chains shift")
     parser.add_argument("--models", required=True, help="folder of the kit's cell models")
     parser.add_argument("--macro-model", action="append", default=[])
     parser.add_argument("--extra-cycles", type=int, default=16)
@@ -231,7 +272,7 @@ def main():
 
         bench_path = out / "scan_shift_tb.sv"
         bench_path.write_text(bench(arguments.level, arguments.top, ports, chains, arguments.clock,
-                                    settings, arguments.extra_cycles))
+                                    settings, arguments.extra_cycles, arguments.toggle))
         files.append(str(bench_path))
         (out / "files.f").write_text("\n".join(files) + "\n")
     except InputError as error:
