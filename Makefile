@@ -186,8 +186,16 @@ release-checks:
 # Continuous integration
 # ============================================================================
 
+# Every step of CI. scripts/ci.mk runs them in parallel lanes, each step
+# with its own log in $(BUILD)/ci, and fails the run if any step failed.
+CI_STEPS := lock model-test cases-check function-top function-lane function-eco eco-model-test sim-eco-lane \
+            sim-bench sim-handshakes sim-reset-windows checks-test flow-ci eq-lane early-lane early-top
+
+include scripts/ci.mk
+
 .PHONY: ci
-ci: lock model-test cases-check function-top function-lane function-eco eco-model-test sim-eco-lane sim-bench sim-handshakes sim-reset-windows checks-test flow-ci eq-lane early-lane early-top
+ci:
+	$(ci_run)
 	@echo "ci: every check passed"
 
 # ============================================================================
