@@ -28,6 +28,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff_check.mk
 include eco/eco.mk
+include eco/r13/eco13.mk
 
 SIGNOFF := signoff run -D variant=$(VARIANT) -D build=$(BUILD)
 

@@ -1,0 +1,197 @@
+.. ============================================================================
+.. r13_power.rst: release 1.3 power recovery of the routed top
+.. ============================================================================
+
+=============================
+Release 1.3 power recovery
+=============================
+
+1 Power breakdown of release 1.2
+================================
+
+Release 1.2's run of record (commit 5d4c72f, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone) gave the top 238.503 mW at TT
+on the sustained workload. That figure and each instance's share come from
+the sign-off run's own table (``power/instances.tsv`` of the whole top and
+lane runs). The split into groups was made by ``make power-breakdown
+TOP_RELEASE=1.2`` on that build. It runs the place-and-route tool's timer
+(flow/power_report.tcl) on each level's routed database with the run's
+extracted parasitics and the run's workload activity, one session a corner
+(TT, SS, FF), and one more at TT with every data pin held, which leaves the
+clock network and what the clock alone draws at register and SRAM clock
+pins. scripts/power_breakdown.py groups the instances by name and cell and
+fails unless the groups add up to the recorded total. An instance whose
+output carries a clock counts to the clock network.
+
+The lane's breakdown, for one of the eight, is below (mW at TT on the
+workload, leakage in uW).
+
+=============================================== ======= ======== ======== ======== ========
+Group, ``rgm_lane``                             Cells   Workload Leak TT  Leak SS  Leak FF
+=============================================== ======= ======== ======== ======== ========
+Clock tree buffers                              163     1.529    8.0      53.1     4.9
+Clock gates                                     72      0.030    0.0      0.4      0.0
+Register clock pins                             (4,364) 3.323    n/a      n/a      n/a
+Registers, data and leakage                     4,364   0.533    3.6      28.8     2.4
+Combinational logic                             9,406   0.927    9.2      71.3     5.7
+Repair buffers, placement stage                 384     0.156    4.3      26.8     2.7
+Repair buffers, tree and route stages           281     0.045    1.0      6.6      0.6
+Hold repair buffers                             1,046   0.058    0.1      1.7      0.1
+Port buffers                                    704     0.070    0.1      1.5      0.1
+Scan enable tree                                81      0.000    0.0      0.4      0.0
+All (fill, tap and tie cells draw nothing)      65,798  6.671    26.5     190.5    16.6
+=============================================== ======= ======== ======== ======== ========
+
+The top's breakdown follows. The eight lanes count with their own run's
+figures. Every SRAM figure rests on the macros' typical-only views and on
+the fixed share per macro that the specification's limits add (3.0 mW for
+``fakeram_256x64``, 2.0 mW for each of the other two), so it is an estimate.
+
+=============================================== ======= ======== ======== ======== ========
+Group, ``rgm_top``                              Cells   Workload Leak TT  Leak SS  Leak FF
+=============================================== ======= ======== ======== ======== ========
+Clock tree, root and balance cells              249     2.668    8.2      50.6     5.2
+Clock gates                                     2       0.003    0.0      0.0      0.0
+Register clock pins                             (3,359) 1.930    n/a      n/a      n/a
+SRAM clock pins (estimate)                      (28)    93.205   n/a      n/a      n/a
+Registers, data and leakage                     3,359   0.023    1.0      12.1     0.7
+Combinational logic                             9,521   0.044    1.3      17.2     0.8
+Repair buffers, placement stage                 9,762   2.786    27.7     202.3    16.8
+Repair buffers, tree, route and ECO stages      262     0.008    0.1      1.3      0.1
+Hold repair buffers                             2,127   0.124    0.3      4.0      0.2
+Shift-mode hold stage                           3,655   0.338    0.3      4.0      0.2
+Port buffers                                    460     0.147    1.4      10.1     0.8
+Scan enable tree and repeaters                  237     0.000    0.1      0.9      0.0
+SRAM macros, less clock pins (estimate)         28      3.859    3,609.2  3,609.2  3,609.2
+SRAM fixed share of the limits (estimate)       n/a     80.000   n/a      n/a      n/a
+Lanes, eight                                    8       53.366   211.6    1,523.6  132.9
+All                                             690,647 238.503  3,861.2  5,435.2  3,767.0
+=============================================== ======= ======== ======== ======== ========
+
+The top's own cells draw 7.97 mW. The rest is the SRAMs (177.1 mW, an
+estimate) and the lanes (53.4 mW). In the own sessions, 640 pins of the
+divided clocks' networks take their activity from the timer's clock
+definitions rather than from the workload, and the kit's clock gate is
+read with its Liberty as shipped. Both sessions' totals therefore differ
+from the sign-off run by about 1%, which is why the workload column comes
+from the sign-off run's table and only the clock-pin split and the leakage
+come from the own sessions.
+
+2 What each group is for
+========================
+
+The table below gives, for each group, what asks for it, what an ECO can
+recover without moving a cell (sizing a cell down in place, another
+threshold voltage with the same pins, or taking out a cell that no check
+needs), and the predicted saving at TT.
+
+================================= ====================================== ========================================= ============
+Group                             Asked for by                           Recoverable without moving a cell         Predicted
+================================= ====================================== ========================================= ============
+Lanes                             the lane partition, eight copies       nothing without the lane's own ECO        0
+                                                                         (section 3)
+SRAMs                             grid, descriptor and PBCH storage      nothing: their clock and access rate      0
+                                                                         come from the RTL
+Top clock tree                    skew and insertion targets             nothing: the tree stays as built, since   0
+                                                                         a smaller leaf buffer moves insertion
+                                                                         and skew, which only a new tree settles
+Register clock pins               every register of the RTL              nothing without clock gating in the RTL   0
+Repair buffers, placement stage   slew and wire length as the placement  sizing down to the smallest buffer that   0.757
+                                  stage priced them                      keeps the setup guard and slews, RVT
+                                                                         where the pins allow
+Shift-mode hold stage, 3,447      none: hold checks at D inputs that     removal, with the shift-mode exception    0.327
+cells                             ``scan_en`` deselects
+Shift-mode hold stage, 208 cells  real shift paths and ``irq``           nothing                                   0
+Hold repair buffers               functional hold                        nothing                                   0
+Port buffers, scan enable tree    the port rules and scan_en's slew      nothing worth a reroute                   0
+Combinational logic, registers    the RTL                                0.07 mW in all, not worth a reroute       0
+================================= ====================================== ========================================= ============
+
+The drivers of the removed pads and the nets of the smaller buffers draw
+0.047 mW less as well, so the predicted saving is 1.132 mW.
+
+The placement stage prices every wire with the kit's wire model, about 2.7
+times as resistive as the routed upper layers that the bus uses, and so
+drives the 1,032 bus wires from the north edge to the lanes with chains of
+large buffers. The bus has a four-cycle setup multicycle into the lanes, so
+of the 2,810 candidates (buffers of BUFx8 and larger, and smaller LVT and
+SLVT ones), 1,614 large buffers can drop to BUFx2 to BUFx6f and still keep
+50 ps of setup slack and slews under 150 ps at SS, and 665 smaller LVT and
+SLVT buffers can move to RVT, which has the same pins.
+
+3 Next candidates, not done here
+================================
+
+* Clock gating in the lanes. The lanes' register clock pins draw 3.32 mW
+  a lane, half the lane's power. In the workload, 2,934 of a lane's 4,364
+  registers change in under 1% of the core cycles and 754 more in under
+  5%. Their clock pins draw 1.31 and 1.07 mW a lane, so gating their
+  clocks could save up to 19 mW over the eight lanes, less the gates'
+  own power (an upper estimate, since a register that changes rarely may
+  still load often). It needs RTL and a new lane layout.
+* The lane's own repair buffers. They are BUFx6f and smaller; moving the
+  LVT and SLVT ones to RVT would save under 0.02 mW a lane, under 0.2 mW
+  for the block, and needs the lane's own ECO, sign-off and new views, so
+  the lane is not changed in release 1.3.
+* The top's clock tree (2.67 mW, 146 of its leaf buffers BUFx12f SLVT).
+  Smaller leaf buffers need a new tree, judged by the skew and insertion
+  targets.
+* SRAM access. The SRAM figures rest on the fixed share of the limits
+  and on typical-only views, so no saving there can be measured here.
+
+4 Prediction and goals
+======================
+
+The plan (``make eco13-plan``) comes from three timing sessions of release
+1.2's routed top, at FF, TT and SS, each alone as sign-off times them,
+with the flow's extracted parasitics (flow/eco13_plan.tcl). Each finds the
+chains of the shift-mode stage that end at a pin of the new exception, with
+the end's functional hold slack and each pad's delay (the larger of rise
+and fall), and the SS session sizes the repair buffers, largest first.
+scripts/eco13_plan.py then removes pads from the driver's side while the
+end keeps its guard at every corner: 8 ps at a lane bus pin, since flat
+timing reads hold inside a lane up to 6 ps worse than the lane's view, and
+3 ps at a top flop's D, for the new wires.
+
+``make eco13-predict`` applies the plan in memory to release 1.2's routed
+top and times its power with the run of record's parasitics and workload,
+before and after, at each corner. It prices the joined nets with their old
+parasitics.
+
+===================================== ============== ============== ==============
+Predicted, ``rgm_top``                TT             SS             FF
+===================================== ============== ============== ==============
+Pads removed                          3,446          3,446          3,446
+Buffers sized down or moved to RVT    2,279          2,279          2,279
+Saving, pads (mW)                     0.327          0.259          0.426
+Saving, buffers (mW)                  0.757          0.795          1.014
+Saving, other cells (mW)              0.047          0.030          0.064
+Leakage saving (uW)                   21.1           150.1          12.8
+Workload power (mW)                   237.371        n/a            n/a
+===================================== ============== ============== ==============
+
+The plan keeps one pad, at ``u_regs.aw_addr[4]``'s D, whose end keeps
+7.8 ps at FF without the others. The worst predicted hold of a lane bus pin
+without its pads is +11.1 ps and of a top flop's D +7.8 ps, against the
+flow's routed hold margin of 10 ps. The repair buffers' paths keep at least
+50 ps of setup at SS.
+
+The goals below stand in signoff/rgm_top-r13.toml and were committed with
+this section, before the first trial of the ECO.
+
+=================== ======== ========================================================
+Goal                Max      Derivation
+=================== ======== ========================================================
+``power_mw``        237.6    238.503 less the predicted 1.132, with 0.2 mW for the
+                             new wires of the joined nets, which the prediction
+                             prices at their old parasitics
+``cells_removed``   3,446    the plan's pads
+``cells_resized``   2,279    the plan's buffers
+``cells_added``     48       one delay cell at the end predicted under the routed
+                             margin, and one at a tenth of the 472 ends for the
+                             error of their new wires
+``nets_rerouted``   5,500    3,666 nets lose their wires (472 joined by removed pads,
+                             3,194 at buffers whose pins change shape), with half as
+                             many again for neighbours that the router takes up,
+                             against 1.23 times in release 1.2
+=================== ======== ========================================================
