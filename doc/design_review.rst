@@ -517,7 +517,10 @@ its own checks (Run records, "Sign-off run of record", section 7, and
        of the AXI4-Lite pins, and the integration notes give the one that
        the run of record took. Repair buffers the route, and sign-off's
        port budget of ``irq`` is 0.85 ns as for AXI4-Lite. The west edge
-       and the budget follow the customer's statement for the ECO.
+       is the side that the interface datasheet's port table gives
+       ``irq`` (section 2), and the budget is the AXI4-Lite figure that
+       the implementation plan gives it for the ECO's sign-off (section
+       8.3).
      - Sign-off port timing of ``irq``; floorplan check of pin sides.
      - passes
    * - R5
