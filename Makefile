@@ -34,7 +34,8 @@ SIGNOFF := signoff run -D variant=$(VARIANT) -D build=$(BUILD)
 
 # TOP_RELEASE=1.2 takes the top of the release 1.2 ECO (eco/), made on the
 # routed top of FLOORPLAN 1.1 in the same folder, for sign-off, hand-off and
-# the own checks. The lane is the same in both.
+# the own checks, and TOP_RELEASE=1.3 the top of the release 1.3 ECO
+# (eco/r13/), made on that of release 1.2. The lane is the same in all.
 TOP_RELEASE ?= 1.2
 ECO_SIGNOFF := signoff run -D build=$(BUILD) signoff/rgm_top-r12.toml
 ifeq ($(TOP_RELEASE),1.2)
@@ -49,12 +50,28 @@ TOP_OVERRIDES := TOP_FINAL=$(BUILD)/rgm_top_eco/9_route TOP_SPEF=$(BUILD)/rgm_to
                  XCHECK_BENCH=$(BUILD)/eco/src/tests/checks/rgm_xcheck_tb.sv \
                  XCHECK_RTL="$(addprefix $(BUILD)/eco/src/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rgm_top.json'))['files']))"))" \
                  handoff_dir_rgm_top=$(BUILD)/rgm_top_eco/handoff
+TOP_VIEW_LIST  = $(ECO_HANDOFF_VIEWS)
+else ifeq ($(TOP_RELEASE),1.3)
+ifneq ($(FLOORPLAN),1.1)
+$(error TOP_RELEASE 1.3 is an ECO of FLOORPLAN 1.1)
+endif
+TOP_SIGNOFF   := signoff run -D build=$(BUILD) signoff/rgm_top-r13.toml
+TOP_VIEWS     := eco13-handoff
+TOP_OVERRIDES := TOP_FINAL=$(BUILD)/rgm_top_r13/9_route TOP_SPEF=$(BUILD)/rgm_top_r13/reports/9_route.spef \
+                 TOP_CHAINS=$(BUILD)/rgm_top_r13/scan_chains.txt \
+                 TOP_MODE_SDC=$(BUILD)/eco13/src/constraints/rgm_top.MODE.sdc \
+                 XCHECK_BENCH=$(BUILD)/eco13/src/tests/checks/rgm_xcheck_tb.sv \
+                 XCHECK_RTL="$(addprefix $(BUILD)/eco13/src/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rgm_top.json'))['files']))"))" \
+                 handoff_dir_rgm_top=$(BUILD)/rgm_top_r13/handoff \
+                 CHECK_TARGETS="$(CHECK_TARGETS) $(ECO13_CHECKS)"
+TOP_VIEW_LIST  = $(ECO13_HANDOFF_VIEWS)
 else ifeq ($(TOP_RELEASE),1.1)
 TOP_SIGNOFF   := $(SIGNOFF) signoff/rgm_top.toml
 TOP_VIEWS     := top-handoff $(TOP_HANDOFF_VIEWS)
 TOP_OVERRIDES :=
+TOP_VIEW_LIST  = $(TOP_HANDOFF_VIEWS)
 else
-$(error TOP_RELEASE is 1.1 or 1.2, not $(TOP_RELEASE))
+$(error TOP_RELEASE is 1.1, 1.2 or 1.3, not $(TOP_RELEASE))
 endif
 RUN_ARGS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', '%') for a in json.load(open('designs/rgm_top.json'))['bench']['plusargs']))")
 
@@ -165,7 +182,7 @@ early-top: $(BUILD)/rgm_top/synth/rgm_top.v lane-handoff
 .PHONY: handoff handoff-check
 handoff: lane-handoff $(LANE_HANDOFF_VIEWS) $(TOP_VIEWS)
 	@echo "Hand-off views:"
-	@for file in $(LANE_HANDOFF_VIEWS) $(if $(TOP_OVERRIDES),$(ECO_HANDOFF_VIEWS),$(TOP_HANDOFF_VIEWS)); do \
+	@for file in $(LANE_HANDOFF_VIEWS) $(TOP_VIEW_LIST); do \
 	    printf "  %12s  %s\n" "$$(stat -L -c %s $$file)" $$file; \
 	done
 
@@ -189,7 +206,7 @@ release-checks:
 
 # Every step of CI. scripts/ci.mk runs them in parallel lanes, each step
 # with its own log in $(BUILD)/ci, and fails the run if any step failed.
-CI_STEPS := lock model-test cases-check function-top function-lane function-eco eco-model-test sim-eco-lane \
+CI_STEPS := lock model-test cases-check function-top function-lane function-eco eco-model-test eco13-constraints sim-eco-lane \
             sim-bench sim-handshakes sim-reset-windows checks-test flow-ci eq-lane early-lane early-top
 
 include scripts/ci.mk

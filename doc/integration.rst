@@ -566,6 +566,19 @@ check holds.
      - ``scan_en``
      - Every flop shifts.
      - Scan shift simulation of the lane, 4 of 4 chains.
+   * - E31
+     - top, shift, from release 1.3
+     - set_false_path ``-hold``
+     - to the D input of every top scan flop (SDFH) and to each lane's
+       ``bf_data`` and ``bf_valid`` pins
+     - ``scan_en`` holds SE of every scan flop at 1, so no D input captures
+       while the chains shift. The lanes' bus pins end at the D inputs of
+       their capture flops, whose hold arc the lane's view carries without
+       a condition.
+     - The netlist proof (``make checks-exception``): each named pin
+       reaches only D inputs of scan flops whose SE comes from ``scan_en``.
+       The top's scan shift simulation with the bus driven at random
+       (``make checks-scan-bus``).
 
 E4, E5 and E22 rest only on the SoC's settings of section 8, and E23 and
 E24 on a listed crossing. E15 and E16 are held by the crossings check, which

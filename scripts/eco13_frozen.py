@@ -42,11 +42,14 @@ def main():
     if not removed and not resized:
         sys.exit(f"{args.changes}: no removed or resized cell listed")
 
-    excepted = sorted(removed) + sorted(resized) + sorted(added)
+    # A cell that takes a new master in place has not moved, so only the
+    # removed and added cells are excepted
+    excepted = sorted(removed) + sorted(added)
     text = HEADER + f"""
-# The shift-mode pads that the ECO removed ({len(removed)}), the repair
-# buffers that it sized down or moved to RVT in place ({len(resized)}), and
-# the delay cells that it put back at ends that missed hold ({len(added)})
+# The shift-mode pads that the ECO removed ({len(removed)}) and the delay
+# cells that it put back at ends that missed hold ({len(added)}). The
+# {len(resized)} repair buffers that it sized down or moved to RVT keep
+# their places.
 [frozen]
 start  = "$build/rgm_top_eco/9_route.def"
 keep   = ["placement", "outline", "clock_tree", "pins", "pin_order"]

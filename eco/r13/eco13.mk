@@ -243,3 +243,26 @@ eco13-predict: $(ECO13_PLAN)
 	$(call power_sessions,rgm_top,$(ECO_TOP),$(ECO_TOP)/9_route.odb,$(ECO_SDC),$(POWER_RUN_TOP),$(ECO13_PLAN),rgm_top_r13_plan)
 	$(PYTHON) scripts/power_predict.py --plan $(ECO13_PLAN) --recorded $(POWER_RUN_TOP)/report.json \
 	    $(foreach corner,$(POWER_CORNERS),--corner $(corner)=$(POWER_DIR)/rgm_top_r12_$(corner)_0.tsv,$(POWER_DIR)/rgm_top_r13_plan_$(corner)_0.tsv)
+
+# ------------------------------------------------------------ bus in shift
+# The top's chains shift while the beamformer bus toggles at random, so a
+# deselected D input that did reach a flop would show as a mismatch
+SCAN_BUS_DIR = $(CHECK_DIR)/scan_bus_rgm_top
+
+.PHONY: checks-scan-bus
+checks-scan-bus:
+	@$(PYTHON) scripts/scan_shift.py --level rgm_top --top rgm_top \
+	    --netlist $(TOP_FINAL).v --netlist $(LANE_FINAL).v \
+	    --chains $(TOP_CHAINS) --block-chains $(LANE_CHAINS) --blocks 8 \
+	    --clock clk_scan --set scan_mode=1 --set scan_en=1 --set rst_core_n=1 --set rst_fh_n=1 \
+	    --toggle bf_ \
+	    --models $(CELL_MODELS) $(addprefix --macro-model ,$(sort $(wildcard rtl/macros/*.sv))) \
+	    --out $(SCAN_BUS_DIR)
+	$(call sim_check,$(SCAN_BUS_DIR)/files.f,scan_shift_tb,$(SCAN_BUS_DIR)/sim.log,SCAN PASS)
+
+ECO13_CHECKS := checks-exception checks-scan-bus
+
+# The release 1.3 patches apply, and the exception's queries are found
+.PHONY: eco13-constraints
+eco13-constraints: $(ECO13)/exception.tcl
+	@cat $<
