@@ -568,13 +568,14 @@ check holds.
      - Scan shift simulation of the lane, 4 of 4 chains.
    * - E31
      - top, shift, from release 1.3
-     - set_false_path ``-hold``
+     - set_multicycle_path ``-hold 1``
      - to the D input of every top scan flop (SDFH) and to each lane's
        ``bf_data`` and ``bf_valid`` pins
      - ``scan_en`` holds SE of every scan flop at 1, so no D input captures
        while the chains shift. The lanes' bus pins end at the D inputs of
        their capture flops, whose hold arc the lane's view carries without
-       a condition.
+       a condition. The check moves to the clk_scan edge before rather
+       than being cut, so that a data port keeps a hold check.
      - The netlist proof (``make checks-exception``): each named pin
        reaches only D inputs of scan flops whose SE comes from ``scan_en``.
        The top's scan shift simulation with the bus driven at random

@@ -1159,3 +1159,54 @@ when masked, ``irq`` against the clearing write's response, the clear that
 meets a set, a reset of each domain in the middle of an interrupt, an
 access in the first cycle after each reset, and ``irq`` known after reset in
 the four-state run. Mutants run on the patched copy.
+
+9 Release 1.3 power recovery
+============================
+
+Release 1.3 recovers power from release 1.2's routed top by an ECO, with
+the function unchanged. The lane, the floorplan, the clock tree and every
+cell's place stay. Release 1.2's patches, scripts and build stay as they
+are. Release 1.3 adds a constraints patch in ``eco/r13/``, which the build
+applies to a copy of release 1.2's patched sources, and its own scripts.
+
+9.1 Changes
+-----------
+
+The changes follow a power breakdown of release 1.2's run of record by
+level and group (run records, "Release 1.3 power recovery").
+
+1. The shift-mode constraints of the top gain a hold exception on the D
+   input of every top scan flop and on the lanes' ``bf_data`` and
+   ``bf_valid`` pins (integration notes, E31), because ``scan_en``
+   deselects those inputs in shift. Release 1.1's shift-mode hold stage
+   had put 3,447 delay cells there.
+2. Each of those delay cells is removed where its end keeps functional
+   hold at FF, TT and SS without it, with 8 ps left at a lane bus pin and
+   3 ps at a top flop's D.
+3. Repair buffers of the placement stage of BUFx8 and larger are sized
+   down in place to the smallest buffer that keeps 50 ps of setup slack at
+   SS on their paths and slews under 150 ps. Smaller LVT and SLVT repair
+   buffers move to RVT, which has the same pins. Buffers on the clock
+   network stay.
+4. The nets that a removed cell joined and those of a buffer whose pins
+   changed shape are routed again, the rest of the wires in place. An end
+   that then misses hold at FF gets one delay cell back.
+
+The clock tree is not changed, since its leaf buffers set the skew and
+insertion that the targets bound, and the lane is not changed, since its
+own ECO would recover under 0.2 mW.
+
+9.2 Sign-off
+------------
+
+The release 1.3 top has a sign-off configuration of its own that includes
+the locked limits of ``rgm_top`` and starts from release 1.2's routed top.
+It keeps the placement, the outline, the clock tree, the pins and their
+order, with the removed cells excepted by name. Its goals bound the
+workload power at TT, the cells removed, resized and added, and the nets
+rerouted, each derived in the run record from the plan before the first
+trial. Equivalence is proved against release 1.2's synthesis of the same
+RTL. The exception is proved on the routed netlists: every pin that it names
+reaches only D inputs of scan flops whose SE comes from ``scan_en``. The
+top's scan shift simulation runs a second time with the beamformer bus
+driven at random.

@@ -2,11 +2,13 @@
 # eco13_top.tcl: power recovery ECO on the routed top
 # ============================================================================
 
-# The plan's pads are taken out and its buffers take their new masters in
-# place. No cell of the start moves. The nets that a removed pad joined, and
-# the nets of a buffer whose pins changed shape, are routed again. Hold is
-# then timed at FF on the extracted wires, and an end that misses gets one
-# delay cell back.
+# The plan's buffers take their new masters in place, before the router's
+# incremental session opens, since the session takes the wires off every
+# net whose pins change in it. The pads then come out. No cell of the start
+# moves. The nets that a removed pad joined, and the nets whose vias no
+# longer land on a resized buffer's pin, are routed again. Hold is then
+# timed at FF on the extracted wires, and an end that misses gets one delay
+# cell back.
 source [file join [file dirname [info script]] top_corners.tcl]
 set repair_corners {FF}
 read_corners
@@ -36,46 +38,22 @@ proc moved_cells {} {
     return $moved
 }
 
-global_route -start_incremental
-set fill_count 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        incr fill_count
-    }
-}
-remove_fillers
-
 # ------------------------------------------------------------ plan
 set removed {}
 set resizes {}
+set reroutes {}
 set channel [open $::env(ECO13_PLAN)]
 foreach line [split [read $channel] \n] {
     switch [lindex $line 0] {
-        remove { lappend removed [lindex $line 1] }
-        resize { lappend resizes [lrange $line 1 3] }
+        remove  { lappend removed [lindex $line 1] }
+        resize  { lappend resizes [lrange $line 1 3] }
+        reroute { lappend reroutes [lindex $line 1] }
     }
 }
 close $channel
-puts "ECO13: plan of [llength $removed] pads to remove and [llength $resizes] buffers to size"
+puts "ECO13: plan of [llength $removed] pads to remove, [llength $resizes] buffers to size and [llength $reroutes] of their nets to route"
 
 # ------------------------------------------------------------ sizes
-# Masters of other thresholds share their pins' shapes, so a swap of
-# threshold alone keeps its wires
-proc pin_shapes {master} {
-    set shapes {}
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return [lsort $shapes]
-}
-
-set touched [dict create]
-set same_pins 0
 foreach resize $resizes {
     lassign $resize name old new
     set inst [$block findInst $name]
@@ -85,20 +63,23 @@ foreach resize $resizes {
     if {[[$inst getMaster] getName] ne $old} {
         error "ECO13: $name is [[$inst getMaster] getName], the plan says $old"
     }
-    set master [$db findMaster $new]
-    if {[pin_shapes [$inst getMaster]] eq [pin_shapes $master]
-        && [[$inst getMaster] getWidth] == [$master getWidth]} {
-        incr same_pins
-    } else {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] in {SIGNAL CLOCK}} {
-                dict set touched [[$iterm getNet] getName] 1
-            }
-        }
-    }
     replace_cell [get_cells $name] $new
 }
-puts "ECO13: [llength $resizes] buffers sized, $same_pins of them with the same pins"
+puts "ECO13: [llength $resizes] buffers sized"
+
+global_route -start_incremental
+set fill_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        incr fill_count
+    }
+}
+remove_fillers
+
+set touched [dict create]
+foreach name $reroutes {
+    dict set touched $name 1
+}
 
 # ------------------------------------------------------------ pads
 # Each chain of removed pads leaves one net from the driver to the end

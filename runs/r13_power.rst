@@ -195,3 +195,78 @@ Goal                Max      Derivation
                              many again for neighbours that the router takes up,
                              against 1.23 times in release 1.2
 =================== ======== ========================================================
+
+5 Trials
+========
+
+Each trial below ran the plan and the ECO on release 1.2's routed top in
+the session build, then ``signoff run`` on the result with the checks
+named. Goals were not derived again after the first trial.
+
+5.1 First trial
+---------------
+
+The ECO (flow/eco13_top.tcl) took out the 3,446 pads, gave the 2,279
+buffers their new masters inside the router's incremental session and
+routed the 3,455 nets whose wires it had removed, in 32 s, with no router
+violation after fill and no end under 0 ps of hold at FF. Sign-off
+(all checks but lock, bench, coverage, mutants, gate-level simulation,
+DRC and LVS, and then power, IR drop and goals on their own) gave:
+
+* ``frozen`` failed at first, because a buffer sized in place is no change
+  of placement and its name in the except list matched nothing. The table
+  now excepts the removed and added cells only.
+* ``constrained`` failed: 1,176 data ports, in ``shift``, reached only the
+  D inputs that the exception named, so their hold check was cut, and a
+  clocked port must keep one. The exception became a one-cycle hold
+  multicycle on the same pins, which moves the check to the clk_scan edge
+  before (integration notes, E31).
+* The workload power was 237.43 mW (goal 237.6), and ``nets_rerouted`` was
+  7,133 against the goal of 5,500, a miss.
+
+The miss had two causes. The sign-off command counts every net of the
+start that is gone as rerouted, and each removed pad takes one net with
+it: 3,446 nets that the goal's derivation left out. The 472 nets that the
+pads joined and the 3,194 nets of resized buffers came on top, and the
+router's incremental session took the wires off 888 more nets, those of
+the 665 threshold swaps, since it drops the wires of every net whose pins
+change while it is open. Only 368 nets came from the router's neighbours.
+
+5.2 Second trial
+----------------
+
+The fix keeps every wire that can stay. The plan reads the start layout's
+M1 vias at each resized buffer's pins and keeps the wire of a net whose
+vias still land on the new master's pin (with the cut inside the pin), so
+only the other nets go to the router. Every new master is set before the
+routing session opens. The pads stay as planned, so the 3,446 nets that
+they take and the 472 that they join are fixed, and the buffers are taken
+in the order of the internal power that their Liberty tables save per net
+rerouted, up to 1,300 nets, which keeps about 280 for the router's
+neighbours. A buffer left out keeps its size, and an LVT or SLVT one moves
+to RVT at its size, since that is at least as strong as the smaller RVT
+buffer that the SS session accepted.
+
+The plan then sizes 1,901 buffers (1,240 to a smaller size, 661 to RVT
+alone) and reroutes 1,297 of their nets, and leaves 391 at their size.
+Its predicted power at TT is 237.487 mW, a saving of 1.016 mW. The ECO
+routed 1,706 nets with no router violation after fill, and no end missed
+hold at FF.
+
+================================= ============= ============= ========
+Figure                            First trial   Second trial  Goal
+================================= ============= ============= ========
+Cells removed                     3,446         3,446         3,446
+Cells resized                     2,279         1,901         2,279
+Cells added                       0             0             48
+Nets rerouted (sign-off)          7,133         5,220         5,500
+Workload power at TT (mW)         237.43        237.53        237.6
+Setup, SS (ps)                    +51.9         +51.0         >= 0
+Hold, worst corner and mode (ps)  +13.2         +12.8         >= 0
+================================= ============= ============= ========
+
+The second trial's sign-off ran frozen, constrained, slack, electrical,
+power, goals, exceptions, sdc and routing, all of which passed but goals,
+which had no bench or die figure in that partial run. That run gave
+184.16 mW without the lanes, whose power a partial run did not take from
+their own run, and 237.53 mW is that figure with the lanes' 53.37 mW added.

@@ -9,7 +9,7 @@ ECO13_TOP     := $(BUILD)/rgm_top_r13
 
 # ------------------------------------------------------------ patched copy
 # Release 1.2's patched copy with release 1.3's patches on it
-$(ECO13_SRC)/designs/rgm_top.json: $(ECO_SRC)/designs/rgm_top.json $(ECO13_PATCHES) eco/rgm_top.json.in eco/r13/eco13.mk
+$(ECO13_SRC)/designs/rgm_top.json: $(ECO_SRC)/designs/rgm_top.json $(ECO13_PATCHES) eco/rgm_top.json.in
 	@rm -rf $(ECO13_SRC) && mkdir -p $(ECO13_SRC)
 	@cp -r $(ECO_SRC)/. $(ECO13_SRC)/
 	@for patch in $(ECO13_PATCHES); do \
@@ -40,8 +40,18 @@ ECO13_LANE_GUARD := 8
 ECO13_FLOP_GUARD := 3
 ECO13_PLAN       := $(ECO13)/plan.txt
 
-$(ECO13)/plan.sum: STAGE_VALUES = rgm_top eco13 plan $(ECO13_LANE_GUARD) $(ECO13_FLOP_GUARD)
-$(ECO13)/plan.sum: $(ECO_TOP)/9_route.odb $(ECO13)/exception.tcl $(ECO13_FUNC_SDC) $(TOP_ROUTE_COMMON) \
+# A buffer sized in place keeps the wire of a net whose vias still land on
+# its new pin, and the other nets go to the router. Of the sign-off goal of
+# 5,500 rerouted nets, the 3,446 nets that the removed pads take with them
+# and the 472 that they join leave 1,582, of which about 280 stay for the
+# neighbours that the router takes up (368 in the first trial, which also
+# lost the wires of 888 nets to threshold swaps inside its routing session).
+ECO13_RESIZE_NETS := 1300
+ECO13_CELL_LEFS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ECO13_BUFFER_LIBS := $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz)
+
+$(ECO13)/plan.sum: STAGE_VALUES = rgm_top eco13 plan $(ECO13_LANE_GUARD) $(ECO13_FLOP_GUARD) $(ECO13_RESIZE_NETS)
+$(ECO13)/plan.sum: $(ECO_TOP)/9_route.odb $(ECO_TOP)/9_route.def $(ECO13_CELL_LEFS) $(ECO13_BUFFER_LIBS) $(ECO13)/exception.tcl $(ECO13_FUNC_SDC) $(TOP_ROUTE_COMMON) \
                    $(FLOW_DIR)/eco13_plan.tcl scripts/eco13_plan.py $(TOP_LANE_VIEWS) FORCE
 	$(stage_sum)
 $(ECO13_PLAN): PNR_THREADS = 4
@@ -59,7 +69,9 @@ $(ECO13_PLAN): $(ECO13)/plan.sum
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@$(PYTHON) scripts/eco13_plan.py $(foreach corner,$(ECO13_CORNERS),$(ECO13)/plan_$(corner).txt) \
-	    --lane-guard $(ECO13_LANE_GUARD) --flop-guard $(ECO13_FLOP_GUARD) --out $@
+	    --lane-guard $(ECO13_LANE_GUARD) --flop-guard $(ECO13_FLOP_GUARD) \
+	    --def $(ECO_TOP)/9_route.def $(addprefix --lef ,$(ECO13_CELL_LEFS)) $(addprefix --lib ,$(ECO13_BUFFER_LIBS)) \
+	    --resize-nets $(ECO13_RESIZE_NETS) --out $@
 
 .PHONY: eco13-plan
 eco13-plan: $(ECO13_PLAN)
@@ -266,3 +278,7 @@ ECO13_CHECKS := checks-exception checks-scan-bus
 .PHONY: eco13-constraints
 eco13-constraints: $(ECO13)/exception.tcl
 	@cat $<
+
+# ------------------------------------------------------------ picture
+$(IMAGES)/rgm_top_r13_routed.png: PICTURE_WIDTH = 640
+$(IMAGES)/rgm_top_r13_routed.png: export HIDE_LAYERS = M8 M9 V7 V8 V9 Pad
