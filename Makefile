@@ -36,7 +36,7 @@ SIGNOFF := signoff run -D variant=$(VARIANT) -D build=$(BUILD)
 # routed top of FLOORPLAN 1.1 in the same folder, for sign-off, hand-off and
 # the own checks, and TOP_RELEASE=1.3 the top of the release 1.3 ECO
 # (eco/r13/), made on that of release 1.2. The lane is the same in all.
-TOP_RELEASE ?= 1.2
+TOP_RELEASE ?= 1.3
 ECO_SIGNOFF := signoff run -D build=$(BUILD) signoff/rgm_top-r12.toml
 ifeq ($(TOP_RELEASE),1.2)
 ifneq ($(FLOORPLAN),1.1)

@@ -247,7 +247,7 @@ neighbours. A buffer left out keeps its size, and an LVT or SLVT one moves
 to RVT at its size, since that is at least as strong as the smaller RVT
 buffer that the SS session accepted.
 
-The plan then sizes 1,901 buffers (1,240 to a smaller size, 661 to RVT
+The plan then sizes 1,901 buffers (1,223 to a smaller size, 678 to RVT
 alone) and reroutes 1,297 of their nets, and leaves 391 at their size.
 Its predicted power at TT is 237.487 mW, a saving of 1.016 mW. The ECO
 routed 1,706 nets with no router violation after fill, and no end missed
