@@ -86,8 +86,11 @@ sign-off's clocks check measures it, in the run of record of release 1.2
 (rgm_top-r12, commit 5d4c72f). Release 1.2 keeps release 1.1's tree and
 adds 14 sinks on four clk_div2 leaves, which moved clk_div2's mean by
 1.9 ps at SS and the others by 0.5 ps at most (release 1.1's figures are in
-Run records, "Release 1.1 top, clock latency by clock and corner"). The
-tolerance is ±30 ps about each clock's own latency.
+Run records, "Release 1.1 top, clock latency by clock and corner").
+Release 1.3 keeps the tree as built, and its run of record (rgm_top-r13,
+commit be37239) gave every figure below within 0.8 ps, the largest change
+being clk_div4's at SS, 0.8 ps earlier. The tolerance is ±30 ps about each
+clock's own latency.
 
 =========== ===================== ========= ========= ========= ==========
 Clock       Partners              SS        TT        FF        Tolerance
@@ -680,6 +683,25 @@ estimate of 220 to 340 mW in the implementation plan, section 5.3. The
 macros' powers below are those of release 1.0's run of record (rgm_top_full,
 commit fd16672), whose block drew 238.2 mW.
 
+Release 1.3 draws 237.530 mW at TT on the sustained workload (run of
+record at commit be37239, rgm_top-r13), against 238.503 mW in release 1.2.
+The SoC should budget the figures below, which come from that run and from
+the breakdown in the run records ("Release 1.3 power recovery"). The SRAM
+figures rest on typical-only views and on the fixed share per macro of the
+limits, so they are estimates, and so is the total. Leakage is the whole
+block's at each corner, lanes included. The SRAMs' 3.61 mW of it is their
+typical view's at every corner, an estimate.
+
+======================================= ============= ============= =============
+Part, release 1.3                       TT (mW)       SS (mW)       FF (mW)
+======================================= ============= ============= =============
+Whole block, workload                   237.53        n/a           n/a
+Eight lanes, workload                   53.37         n/a           n/a
+SRAMs, workload (estimate)              177.07        n/a           n/a
+Top's own cells, workload               7.10          n/a           n/a
+Leakage, whole block                    3.84          5.29          3.75
+======================================= ============= ============= =============
+
 ==================== ===== ===============
 Macro                Count Power each (mW)
 ==================== ===== ===============
@@ -775,15 +797,18 @@ scan capture is not signed off.
 ---------
 
 Each level's views are written from its routed database into
-``build/r11/rgm_lane/handoff/`` and, for release 1.2, the ECO's
-``build/r11/rgm_top_eco/handoff/`` by ``make handoff``
-(``build/r11/rgm_top/handoff/`` for release 1.1 with ``TOP_RELEASE=1.1``,
+``build/r11/rgm_lane/handoff/`` and, for release 1.3,
+``build/r11/rgm_top_r13/handoff/`` by ``make handoff``
+(``build/r11/rgm_top_eco/handoff/`` for release 1.2 with
+``TOP_RELEASE=1.2``, ``build/r11/rgm_top/handoff/`` for release 1.1 with
+``TOP_RELEASE=1.1``,
 and ``build/rgm_lane/handoff/`` and ``build/rgm_top/handoff/`` for release
 1.0 with ``FLOORPLAN=1.0``), and none of them is committed. Release 1.2's
 top views carry ``irq``, and its mode SDC files are the ECO's patched
-constraints, which add ``irq``'s budgets. Its top views are built by
-``eco-handoff`` where the table below names ``top-handoff`` or
-``handoff``. The corners are those of the
+constraints, which add ``irq``'s budgets. Release 1.3's carry the same
+ports, and its shift SDC adds the exception E31. The top views of releases
+1.2 and 1.3 are built by ``eco-handoff`` and ``eco13-handoff`` where the
+table below names ``top-handoff`` or ``handoff``. The corners are those of the
 kit's cells, SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at
 0.77 V and 0 C. A view that needs a run of the layout tool is written
 again only when the content of its inputs changes. The views of both

@@ -52,6 +52,9 @@ r11_top_second_signoff      timing    +45.5      0         +10.5     1        0 
 r11_top_third_route         9 routed  +66.2      0         +11.3     4        0     57,642
 r11_lane_signoff_record     sign-off  +32.8      0         +7.7      5        0     2,915
 r11_top_signoff_record      sign-off  +67.2      0         +11.9     4        0     57,642
+r13_top_first_trial         sign-off  +51.9      0         +13.2     n/a      0     n/a
+r13_top_second_trial        sign-off  +51.0      0         +12.8     n/a      0     n/a
+r13_top_signoff_record      sign-off  +51.0      0         +12.8     n/a      0     n/a
 =========================== ========= ========== ========= ========= ======== ===== ==========
 
 WNS and TNS are for clk_core, the worst clock of each run. Hold is the worst
@@ -67,3 +70,10 @@ the sign-off timing and electrical checks of that layout. The release 1.1
 lane of r11_top_third_route places its chain ports under their chains, and
 the two record rows are the run of record at 28980d1, which rebuilt both
 levels from an empty folder and gave the same routed top.
+
+Rows that start with ``r13_`` are the release 1.3 ECO on release 1.2's
+routed top (runs/r13_power.rst): its two trials, with partial sign-off
+runs, and its run of record at be37239. Their WNS and hold are the
+sign-off run's worst setup and hold of all clocks and modes. The ECO moves
+no cell; the standard-cell area that sign-off reports fell from 3,986.2 to
+3,447.5 um2.

@@ -24,6 +24,7 @@ rgm_lane     three runs, 7b1c294 26 of 30     18 of 20      pass, 6 survivors
 rgm_lane     three runs, 311512e 27 of 30     19 of 20      pass, 4 survivors
 rgm_top      three runs, 3f38f6b 30 of 30     18 of 20      pass, 2 survivors
 rgm_top-r12  four runs, 61d1d46  30 of 30     19 of 20      pass, 1 survivor
+rgm_top-r13  record, be37239     30 of 30     19 of 20      pass, 1 survivor
 ============ =================== ============ ============= =====================================
 
 The first runs left most weight registers untested, because the bench used
@@ -64,7 +65,8 @@ The run on release 1.2's patched copy (sign-off configuration
 rgm_top-r12, the bench with the ``irq`` run, trial sign-off before the run
 of record) drew mutants over the patched RTL. Its one survivor is the
 ``rgm_cplane.sv:530`` acknowledge above; none lies in the new logic of
-``rgm_regs``.
+``rgm_regs``. Release 1.3's run of record, on the same RTL, left the same
+survivor.
 
 The last four would be visible to a bench of the lane alone that drives its
 pins outside what the top produces. The project tests the lane where it

@@ -68,7 +68,7 @@ Lanes, eight                                    8       53.366   211.6    1,523.
 All                                             690,647 238.503  3,861.2  5,435.2  3,767.0
 =============================================== ======= ======== ======== ======== ========
 
-The top's own cells draw 7.97 mW. The rest is the SRAMs (177.1 mW, an
+The top's own cells draw 8.07 mW. The rest is the SRAMs (177.1 mW, an
 estimate) and the lanes (53.4 mW). In the own sessions, 640 pins of the
 divided clocks' networks take their activity from the timer's clock
 definitions rather than from the workload, and the kit's clock gate is
@@ -270,3 +270,90 @@ power, goals, exceptions, sdc and routing, all of which passed but goals,
 which had no bench or die figure in that partial run. That run gave
 184.16 mW without the lanes, whose power a partial run did not take from
 their own run, and 237.53 mW is that figure with the lanes' 53.37 mW added.
+
+6 Run of record
+===============
+
+Release 1.3's run of record was ``make signoff SIGNOFF_ARGS=--record``
+from a clean clone of commit be37239 (tag ``v1.3``) beside the locked
+limits, with an empty build folder. It synthesized and laid out the lane
+and the release 1.1 top, applied the release 1.2 ECO and then this one,
+wrote every hand-off view, ran both whole sign-offs and the own checks, in
+68 minutes 45 seconds with exit status 0. Its routed DEF of the release 1.3
+top equals the second trial's. The verdict lines were::
+
+    rgm_lane: SIGNOFF PASS rgm_lane-r11: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    rgm_top: SIGNOFF PASS rgm_top-r13: 30 passed; not applicable: antenna, rebuilt, faults, record
+    checks-exception: PASS
+    checks-scan-bus: PASS
+    checks: every check passed
+
+The netlist proof gave ``SHIFT DESELECT PASS: 4373 pins (3341 top D, 1032
+lane), 3341 top flops, 1032 lane flops reached in 8 lanes``, and the shift
+run toggled ``bf_data`` and ``bf_valid`` 4,396 times (2,253,263 bit
+changes) while all 36 chains shifted out what went in. ``make
+power-breakdown`` on that build gave the figures after the ECO, and
+release 1.2's come from its own run of record (section 1).
+
+========================================= ============== ==============
+Figure, ``rgm_top``                       Release 1.2    Release 1.3
+========================================= ============== ==============
+Workload power at TT (mW)                 238.503        237.530
+Top's own cells, workload (mW)            8.072          7.098
+Repair buffers, placement stage (mW)      2.786          2.139
+Shift-mode hold stage (mW)                0.338          0.011
+Leakage, TT (uW)                          3,861.2        3,840.3
+Leakage, SS (uW)                          5,435.2        5,287.6
+Leakage, FF (uW)                          3,767.0        3,754.3
+Standard-cell area (um2)                  3,986.2        3,447.5
+Signal wire (um)                          491,167        488,490
+Cells removed, resized, added, moved      129 removed,   3,446, 1,901,
+                                          537 added      0, 0
+Nets rerouted                             1,124          5,220
+Setup, func, SS / TT / FF (ps)            +67.2 / +160.4 +51.0 / +160.9
+                                          / +209.6       / +209.7
+Hold, func, SS / TT / FF (ps)             +47.0 / +26.5  +35.1 / +21.6
+                                          / +13.3        / +12.8
+Setup, shift, SS (ps)                     +3,865.7       +3,932.2
+Hold, shift, SS / TT / FF (ps)            +45.9 / +26.5  +47.0 / +26.5
+                                          / +12.1        / +13.4
+Static drop, VDD and VSS                  1.49%, 1.42%   1.49%, 1.42%
+Flat timing, setup SS, hold FF (ps)       +26.3, +8.3    +26.3, +8.3
+========================================= ============== ==============
+
+The saving is 0.973 mW at TT on the workload, against the 1.132 mW
+predicted for the first plan and 1.016 mW for the plan that the record
+carried out; the goal was 237.6 mW. Of the leakage, 147.6 uW goes at SS,
+nearly all of it from the repair buffers moved to RVT or made smaller.
+The ECO keeps 51.0 ps of setup at SS against 67.2 ps in release 1.2,
+because the plan sized the bus buffers down to a 50 ps guard, and the
+uncertainty and derates of the specification stay in the constraints.
+
+The ends of the removed pads were timed again on the routed top in single
+corner sessions of the flow's timer with the flow's extraction (scratch
+scripts, not part of the project). In ``func`` the lane bus pins keep
++15.8 ps at FF, +47.6 ps at TT and +96.6 ps at SS, and the top flops'
+D inputs +8.3, +17.0 and +30.3 ps, the worst at ``u_regs.aw_addr[4]``,
+below the flow's routed hold margin of 10 ps. In ``shift`` their hold
+checks lie one clk_scan period back, about 10 ns.
+
+The lane was not changed, and its figures and rows equal release 1.2's.
+
+7 Not checked
+=============
+
+* The breakdown's split of the clock network and its leakage come from
+  own timer sessions that read the kit's clock gate as shipped and give
+  640 divided-clock pins the clock's activity, about 1% off sign-off's
+  totals. The SRAM figures rest on typical-only views and the limits'
+  fixed share, and are estimates.
+* The prediction prices the joined nets with their old parasitics, and
+  the lane's own ECO and clock gating were only estimated.
+* The first trial's plan, which also sized the 391 buffers left out, was
+  predicted to save 0.116 mW more. It was not routed again once the
+  rerouted nets had ruled it out.
+* The proof of E31 covers the pins that the top's query names with the
+  lanes as blocks. In flat timing the query also names the scan flops'
+  D inputs inside the lanes, which the proof does not trace.
+* Scan capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is still not
+  constrained (integration notes, section 8).

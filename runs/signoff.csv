@@ -72,3 +72,18 @@ rgm_top-r12,setup_slack_ns,0.067195
 rgm_top-r12,synth_cells,12265
 rgm_top-r12,timed_endpoints,25038
 rgm_top-r12,wire_length_um,491167
+rgm_top-r13,bench_symbol_cycles,32768
+rgm_top-r13,cell_area_um2,3447.53
+rgm_top-r13,core_area_um2,86668.2
+rgm_top-r13,die_area_um2,87525.4
+rgm_top-r13,excepted_endpoints,13985
+rgm_top-r13,exceptions,36
+rgm_top-r13,hold_slack_ns,0.012772
+rgm_top-r13,max_delays_ns,8.4414
+rgm_top-r13,multicycles,10
+rgm_top-r13,period_ns,0.8138
+rgm_top-r13,power_mw,237.53
+rgm_top-r13,setup_slack_ns,0.051018
+rgm_top-r13,synth_cells,12265
+rgm_top-r13,timed_endpoints,25038
+rgm_top-r13,wire_length_um,488490

@@ -275,3 +275,57 @@ are below.
 The lane was not run again with ``--release``: its build, figures and
 verdicts are those of release 1.1, whose release run passed (section 6).
 
+
+8 Release 1.3
+=============
+
+The run of record of release 1.3 is ``make signoff SIGNOFF_ARGS=--record``
+from a clean clone of commit be37239 (tag ``v1.3``) beside the locked
+limits, with an empty build folder. It synthesized the lane and the release
+1.1 top, laid both out to GDS, applied the release 1.2 ECO and the release
+1.3 plan and ECO, wrote every hand-off view, ran the lane's whole sign-off,
+the release 1.3 top's whole sign-off and the own checks on that top. It
+started at 02:41 and ended at 03:50, 68 minutes 45 seconds, with exit
+status 0. Its summary lines are below.
+
+::
+
+    rgm_lane: SIGNOFF PASS rgm_lane-r11: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    rgm_top: SIGNOFF PASS rgm_top-r13: 30 passed; not applicable: antenna, rebuilt, faults, record
+    checks-timing-lane: PASS
+    checks-timing-top: PASS
+    checks-skew-lane: PASS
+    checks-skew-top: PASS
+    checks-slvt-lane: PASS
+    checks-slvt-top: PASS
+    checks-scan-lane: PASS
+    checks-scan-top: PASS
+    checks-xcheck: PASS
+    checks-floorplan-lane: PASS
+    checks-floorplan-top: PASS
+    checks-exception: PASS
+    checks-scan-bus: PASS
+    checks: every check passed
+
+This clone stood beside the locked limits, so both runs compared the lock,
+and it passed. The lane's figures came out equal to release 1.1's rows,
+and the release 1.3 top's routed DEF equals the second trial's. The top
+gave these figures.
+
+=============================== ==============================
+Figure                          rgm_top-r13
+=============================== ==============================
+Setup slack, SS                 +51.0 ps
+Hold slack, worst corner, mode  +12.8 ps (func, FF)
+Static drop, VDD and VSS        1.49%, 1.42%
+Power of the workload           237.5 mW
+Cells removed, resized          3,446, 1,901
+Cells added, moved              0, 0
+Nets rerouted                   5,220
+Mutants caught, all, control    30 of 30, 19 of 20
+Lines and branches covered      99.4%, 97.6%
+DRC                             0 markers on 183 of 912 windows
+=============================== ==============================
+
+``make handoff-check`` then read back every view of the lane and the
+release 1.3 top in that build and passed.
