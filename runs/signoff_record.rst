@@ -329,3 +329,19 @@ DRC                             0 markers on 183 of 912 windows
 
 ``make handoff-check`` then read back every view of the lane and the
 release 1.3 top in that build and passed.
+
+``signoff run --release`` was then run on the release 1.3 top in the same
+clone and build (``build/r11/signoff/release_top``), from 03:57 to 04:34.
+It compared the lock, which passed, and its record check compared its
+figures with the rows that the run of record wrote. Its verdict lines are
+below.
+
+::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rgm_top-r13: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lane was not run again with ``--release``: it is release 1.1's lane,
+unchanged, whose release run passed (section 6).
