@@ -1082,16 +1082,16 @@ response, although the status registers fall later. The figures follow the
 sequence of a clear in release 1.1, counted in clk_div2 edges from the edge
 *E*\ :sub:`0` at which the engine starts the write.
 
-============== ======================================================= =========
-Register       Timing of a clear in release 1.1                         Response
-============== ======================================================= =========
-``SEQ_STS``    ``seq_sts_clr`` high from *E*\ :sub:`1` to *E*\ :sub:`2`,   *E*\ :sub:`2`
+============== ============================================================== ==============
+Register       Timing of a clear in release 1.1                               Response
+============== ============================================================== ==============
+``SEQ_STS``    ``seq_sts_clr`` high from *E*\ :sub:`1` to *E*\ :sub:`2`,      *E*\ :sub:`2`
                ``seq_sts`` falls at *E*\ :sub:`2`
-``LANE_STS``   ``lane_cfg_we`` high from *E*\ :sub:`1` to *E*\ :sub:`2`,   *E*\ :sub:`2`
+``LANE_STS``   ``lane_cfg_we`` high from *E*\ :sub:`1` to *E*\ :sub:`2`,      *E*\ :sub:`2`
                the lane's sticky bit falls one core cycle after
                *E*\ :sub:`2`, ``sts_flags`` at *E*\ :sub:`3`
-``IRQ_EN``     loads at *E*\ :sub:`1`                                      *E*\ :sub:`1`
-============== ======================================================= =========
+``IRQ_EN``     loads at *E*\ :sub:`1`                                         *E*\ :sub:`1`
+============== ============================================================== ==============
 
 ``irq`` samples its next state at each clk_div2 edge, so a status bit must be
 masked for every edge at which the status register still shows the cleared

@@ -168,12 +168,12 @@ counted the same way.
 Count                               Release 1.0        Release 1.1
 =================================== ================== ==================
 Placement repair buffers, all       11,783             9,762
-Placement repair buffers on bf_     3,993              3,128
+Repair buffers on ``bf_``           3,993              3,128
 Functional hold buffers, all        3,342              2,127
-Functional hold buffers on bf_      1,646              118
+Hold buffers on ``bf_``             1,646              118
 Shift-mode delay cells, all         327                3,653
-Shift-mode delay cells on bf_       0                  3,120
-All buffers and delay cells on bf_  5,735              6,366
+Shift-mode cells on ``bf_``         0                  3,120
+All buffers and cells on ``bf_``    5,735              6,366
 Routed cells without fill and taps  29,519             29,564
 =================================== ================== ==================
 
