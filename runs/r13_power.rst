@@ -339,6 +339,21 @@ checks lie one clk_scan period back, about 10 ns.
 
 The lane was not changed, and its figures and rows equal release 1.2's.
 
+The sign-off power check and the groups that changed, from the run of
+record and from ``make power-breakdown`` on its build::
+
+    PASS  power        4 of 4 items passed, 520 s
+            note: each rgm_lane counts with the 6.671 mW of its own run
+    power rgm_top: 237.530 mW at TT on the workload, recorded 237.530 mW
+      Group                                   Cells        mW    leak TT uW    leak SS uW    leak FF uW
+      Repair buffers, placement stage          9762    2.1388         7.151        58.570         4.369
+      Shift-mode hold stage                     209    0.0108         0.025         0.416         0.013
+
+By kind, the pads removed saved 0.327 mW at TT (shift-mode stage, 0.338 to
+0.011 mW) and the resized buffers 0.647 mW (placement stage's buffers,
+2.786 to 2.139 mW), against 0.327 and 0.650 mW predicted for the plan that
+was carried out.
+
 7 Not checked
 =============
 
