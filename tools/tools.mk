@@ -6,8 +6,10 @@ BUILD        ?= build
 PYTHON       ?= python3
 TOOL_THREADS ?= 4
 
-LANE_RTL     := rtl/rgm_clock_gate.sv $(sort $(wildcard rtl/rgm_lane*.sv))
-TOP_RTL      := $(sort $(wildcard rtl/rgm_*.sv))
+# SRC is the folder of a release's patched copy of the sources, empty for
+# the project's own. Synthesis reads rtl/ and constraints/ from there.
+LANE_RTL     := $(addprefix $(SRC),rtl/rgm_clock_gate.sv $(sort $(wildcard rtl/rgm_lane*.sv)))
+TOP_RTL      := $(addprefix $(SRC),$(sort $(wildcard rtl/rgm_*.sv)))
 
 # Slow-corner standard cells, in the order that synth.tcl reads them
 NLDM         := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -24,6 +26,10 @@ SYNTH_SCRIPT := tools/synth.tcl
 # $(call synth_level,LEVEL,OUT_DIR): netlist, stages, reports and summary
 synth_level = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 
+# $(call synth_source,LEVEL,OUT_DIR): the same, inside SRC where it is set
+synth_source = $(if $(SRC),cd $(SRC) && $(SYNTH) $(abspath $(SYNTH_SCRIPT)) $(1) $(abspath $(2)) > $(abspath $(2))/synth.log 2>&1 \
+                   || { tail -20 $(2)/synth.log; exit 1; },$(call synth_level,$(1),$(2)))
+
 # $(call synth_reference,TOP,OUT,FLAGS,FILES): the RTL as word cells for eqcheck
 synth_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) --ignore-assertions \
                       --threads $(TOOL_THREADS) --findings $(2).findings -o $(2) $(3) $(4)
@@ -31,13 +37,13 @@ synth_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) --ignor
 # $(call synth_counts,TOP,NETLIST): cells and area of a netlist
 synth_counts = $(SYNTH) counts $(addprefix --lib ,$(SS_LIBS)) --top $(1) $(2)
 
-$(BUILD)/rgm_lane/synth/rgm_lane.v: $(LANE_RTL) constraints/rgm_lane.func.sdc $(SYNTH_SCRIPT)
+$(BUILD)/rgm_lane/synth/rgm_lane.v: $(LANE_RTL) $(SRC)constraints/rgm_lane.func.sdc $(SYNTH_SCRIPT)
 	@mkdir -p $(@D)
-	$(call synth_level,rgm_lane,$(@D))
+	$(call synth_source,rgm_lane,$(@D))
 
-$(BUILD)/rgm_top/synth/rgm_top.v: $(TOP_RTL) constraints/rgm_top.func.sdc $(SYNTH_SCRIPT)
+$(BUILD)/rgm_top/synth/rgm_top.v: $(TOP_RTL) $(SRC)constraints/rgm_top.func.sdc $(SYNTH_SCRIPT)
 	@mkdir -p $(@D)
-	$(call synth_level,rgm_top,$(@D))
+	$(call synth_source,rgm_top,$(@D))
 
 .PHONY: synth
 synth: $(BUILD)/rgm_lane/synth/rgm_lane.v $(BUILD)/rgm_top/synth/rgm_top.v
