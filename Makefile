@@ -2,6 +2,18 @@
 # Makefile: builds, checks and hand-off views of Olney-RGM
 # ============================================================================
 
+# TOP_RELEASE=2.0 lays both levels out again from release 2.0's patched copy
+# of the sources (eco/r20/), in a folder of its own, with the scripts of the
+# release 1.1 outline. Releases 1.1 to 1.3 share the FLOORPLAN 1.1 folder.
+TOP_RELEASE ?= 1.3
+ifeq ($(TOP_RELEASE),2.0)
+override FLOORPLAN := 1.1
+BUILD   ?= build/r20
+SRC     := $(BUILD)/src/
+else
+SRC     :=
+endif
+
 # FLOORPLAN=1.1 builds the release 1.1 outline in a folder of its own, with
 # the flow's *_r11.tcl files and the sign-off variant -r11
 FLOORPLAN ?= 1.1
@@ -15,6 +27,13 @@ else
 $(error FLOORPLAN is 1.0 or 1.1, not $(FLOORPLAN))
 endif
 VARIANT_TAG := $(patsubst -%,%,$(VARIANT))
+
+# Release 2.0's flow files stand over release 1.1's, and its settings
+# files read release 1.1's first
+ifeq ($(TOP_RELEASE),2.0)
+VARIANT_TAG := r20
+endif
+VARIANT_TAGS := $(VARIANT_TAG) $(if $(filter r20,$(VARIANT_TAG)),r11)
 export VARIANT_TAG
 
 PYTHON  ?= python3
@@ -29,14 +48,15 @@ include scripts/checks.mk
 include scripts/handoff_check.mk
 include eco/eco.mk
 include eco/r13/eco13.mk
+include eco/r20/r20.mk
 
 SIGNOFF := signoff run -D variant=$(VARIANT) -D build=$(BUILD)
 
 # TOP_RELEASE=1.2 takes the top of the release 1.2 ECO (eco/), made on the
 # routed top of FLOORPLAN 1.1 in the same folder, for sign-off, hand-off and
 # the own checks, and TOP_RELEASE=1.3 the top of the release 1.3 ECO
-# (eco/r13/), made on that of release 1.2. The lane is the same in all.
-TOP_RELEASE ?= 1.3
+# (eco/r13/), made on that of release 1.2. The lane is the same in all three.
+LANE_SIGNOFF := $(SIGNOFF) signoff/rgm_lane.toml
 ECO_SIGNOFF := signoff run -D build=$(BUILD) signoff/rgm_top-r12.toml
 ifeq ($(TOP_RELEASE),1.2)
 ifneq ($(FLOORPLAN),1.1)
@@ -65,15 +85,24 @@ TOP_OVERRIDES := TOP_FINAL=$(BUILD)/rgm_top_r13/9_route TOP_SPEF=$(BUILD)/rgm_to
                  handoff_dir_rgm_top=$(BUILD)/rgm_top_r13/handoff \
                  CHECK_TARGETS="$(CHECK_TARGETS) $(ECO13_CHECKS)"
 TOP_VIEW_LIST  = $(ECO13_HANDOFF_VIEWS)
+else ifeq ($(TOP_RELEASE),2.0)
+LANE_SIGNOFF  := signoff run -D build=$(BUILD) signoff/rgm_lane-r20.toml
+TOP_SIGNOFF   := signoff run -D build=$(BUILD) signoff/rgm_top-r20.toml
+TOP_VIEWS     := top-handoff $(TOP_HANDOFF_VIEWS)
+TOP_OVERRIDES := CHECK_TARGETS="$(CHECK_TARGETS) $(R20_CHECKS)"
+TOP_VIEW_LIST  = $(TOP_HANDOFF_VIEWS)
 else ifeq ($(TOP_RELEASE),1.1)
 TOP_SIGNOFF   := $(SIGNOFF) signoff/rgm_top.toml
 TOP_VIEWS     := top-handoff $(TOP_HANDOFF_VIEWS)
 TOP_OVERRIDES :=
 TOP_VIEW_LIST  = $(TOP_HANDOFF_VIEWS)
 else
-$(error TOP_RELEASE is 1.1, 1.2 or 1.3, not $(TOP_RELEASE))
+$(error TOP_RELEASE is 1.1, 1.2, 1.3 or 2.0, not $(TOP_RELEASE))
 endif
 RUN_ARGS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', '%') for a in json.load(open('designs/rgm_top.json'))['bench']['plusargs']))")
+ifneq ($(SRC),)
+RUN_ARGS := $(shell sed -e 's|@SRC@|$(SRC:/=)|g' eco/rgm_top.json.in | $(PYTHON) -c "import json, sys; print(' '.join(a.replace(' ', '%') for a in json.load(sys.stdin)['bench']['plusargs']))")
+endif
 
 .DEFAULT_GOAL := ci
 
@@ -111,8 +140,8 @@ function-eco: eco-src
 # Each run of the bench in the four-state simulator. A run passes only if the
 # simulator exits 0 (a failed assertion in the RTL ends it with 1) and its
 # last line is BENCH PASS, since a bench failure alone does not set the code.
-$(BUILD)/sim/rgm_top.f: designs/rgm_top.json scripts/bench_files.py
-	$(PYTHON) scripts/bench_files.py designs/rgm_top.json $@
+$(BUILD)/sim/rgm_top.f: $(SRC)designs/rgm_top.json scripts/bench_files.py
+	$(PYTHON) scripts/bench_files.py $(SRC)designs/rgm_top.json $@
 
 # $(call bench_runs,FILE_LIST,TOP,VERDICT,LOG_PREFIX)
 define bench_runs
@@ -133,10 +162,10 @@ sim-bench: $(BUILD)/sim/rgm_top.f
 
 # The held data of the clock-domain handshakes, probed inside the RTL by a
 # wrapper around the bench, which the netlist runs of sign-off cannot take
-$(BUILD)/sim/handshakes.f: $(BUILD)/sim/rgm_top.f tb/rgm_tb_held_data.sv tb/rgm_tb_handshakes.sv
+$(BUILD)/sim/handshakes.f: $(BUILD)/sim/rgm_top.f $(SRC)tb/rgm_tb_held_data.sv $(SRC)tb/rgm_tb_handshakes.sv
 	cat $< > $@
-	echo tb/rgm_tb_held_data.sv >> $@
-	echo tb/rgm_tb_handshakes.sv >> $@
+	echo $(SRC)tb/rgm_tb_held_data.sv >> $@
+	echo $(SRC)tb/rgm_tb_handshakes.sv >> $@
 
 sim-handshakes: $(BUILD)/sim/handshakes.f
 	$(call bench_runs,$(BUILD)/sim/handshakes.f,rgm_tb_handshakes,HANDSHAKES PASS,handshakes_)
@@ -154,10 +183,10 @@ endef
 
 # One side reset at each cycle of each handshake's window, also on the RTL
 # alone, in a bench of its own that drives rgm_top directly
-$(BUILD)/sim/reset_windows.f: $(BUILD)/sim/rgm_top.f tb/rgm_tb_held_data.sv tb/rgm_tb_reset_windows.sv
+$(BUILD)/sim/reset_windows.f: $(BUILD)/sim/rgm_top.f $(SRC)tb/rgm_tb_held_data.sv $(SRC)tb/rgm_tb_reset_windows.sv
 	cat $< > $@
-	echo tb/rgm_tb_held_data.sv >> $@
-	echo tb/rgm_tb_reset_windows.sv >> $@
+	echo $(SRC)tb/rgm_tb_held_data.sv >> $@
+	echo $(SRC)tb/rgm_tb_reset_windows.sv >> $@
 
 sim-reset-windows: $(BUILD)/sim/reset_windows.f
 	$(call bench_run,$(BUILD)/sim/reset_windows.f,rgm_tb_reset_windows,+period_ns=0.8138,RESET WINDOWS PASS,reset_windows)
@@ -229,7 +258,7 @@ signoff: handoff
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for level in rgm_lane rgm_top; do \
-	    if [ $$level = rgm_lane ]; then run="$(SIGNOFF) signoff/rgm_lane.toml"; else run="$(TOP_SIGNOFF)"; fi; \
+	    if [ $$level = rgm_lane ]; then run="$(LANE_SIGNOFF)"; else run="$(TOP_SIGNOFF)"; fi; \
 	    $$run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$${level}_full \
 	        > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
 	    echo "$$level: $$(tail -n 1 $(BUILD)/signoff/$$level.log)"; \

@@ -1210,3 +1210,98 @@ RTL. The exception is proved on the routed netlists: every pin that it names
 reaches only D inputs of scan flops whose SE comes from ``scan_en``. The
 top's scan shift simulation runs a second time with the beamformer bus
 driven at random.
+
+10 Release 2.0 clock gating
+===========================
+
+Release 2.0 keeps the function, the pins and the targets of release 1.3 and
+adds clock gates to the RTL, so that a memory or a lane register group is
+clocked only at the edges where it is accessed or loaded. Both levels are
+laid out again from the new netlists with the release 1.1 scripts and
+arrangement. Release 2.0's RTL patch, its bench additions and its flow
+files are its own (``eco/r20/`` and the flow's ``*_r20.tcl`` files), and
+the build applies the patch to a copy of release 1.3's sources in a folder
+of its own.
+
+10.1 Memory gates
+-----------------
+
+The macros' views charge their clock pins on every edge, whatever the
+access enable is, and on the sustained workload the 28 clock pins draw
+93.2 mW of the block's 238.5 mW (run records, "Release 1.3 power recovery",
+section 1). Every macro clock pin therefore gets a gate of its own inside
+its memory wrapper, enabled by the access that the macro samples at that
+edge. The macro's own enable pins stay connected, so an accessed edge acts
+as before and an edge that the gate removes would have done nothing. The
+gates are listed below.
+
+=================== ========= ========== ============================== =========
+Wrapper             Instances Clock      Gate enable                    Gates
+=================== ========= ========== ============================== =========
+``rgm_sram_grid``   24        clk_core   ``ce``                         24
+``rgm_sram_desc``   1         clk_fh     ``wen`` decoded to the macro   3
+``rgm_sram_desc``   1         clk_core   ``ren`` decoded to the macro   3
+``rgm_sram_pbch``   1         clk_div4   ``ce``                         1
+=================== ========= ========== ============================== =========
+
+Every gate is the project's ``rgm_clock_gate`` (a latch-based gate of the
+kit). Its test enable is ``scan_en``, so every gate is open while the
+chains shift. The descriptor buffer's read-select register stays on the
+ungated read clock.
+
+10.2 Lane register gates
+------------------------
+
+A lane register group is gated where its gate costs less than it saves. At
+TT on the workload a register's clock pin draws about 0.76 uW when clocked
+at every edge, and a gate about 0.42 uW. A group is gated when it holds 8
+flops or more, loads at no more than half of the edges, and its load
+condition reaches the gate early in the cycle. Each lane gains 17 gates on
+812 flops (the capture register, the SSB tone queue, the grid banks'
+address and write data registers, the descriptors, the accept and
+bookkeeping registers, the head counters and the port registers of the
+SSB and configuration inputs). The 72 gates of the weight words and gain
+entries stay as they were.
+
+Every lane gate is held open while ``rst_n`` is low, so that the
+synchronous reset reaches its flops. A gated flop loads at every edge that
+its gate passes, so the gate's enable is its load condition and no hold
+multiplexer stays behind it.
+
+10.3 Timing of the gates
+------------------------
+
+A gate's enable is timed to the gate's clock pin, which lies one gate
+delay (about 35 ps at SS) ahead of its macro's or registers' clock pins.
+A grid bank's ``ce`` leaves the lane inside the 500 ps output budget of
+the bank pins and reaches the bank's gate beside the macro, so its gate
+check has the same margin less the gate delay. The read and write
+latencies of section 2.2 are unchanged, because the gates add no register.
+
+The grid banks' gates stand beside their macros' clock pins, and their
+clock pins hang on the memory tree. The descriptor buffer's read gates stay
+on the register tree and its write gates on the clk_fh tree, and the PBCH
+gate on the clk_div4 tree. The balance step measures each tree at the
+macros' own clock pins, behind the gates. The memory tree is then later
+than the lanes' registers by about a gate delay, however short it is, so
+the lanes' tree is delayed at its root to the memories' mean and every
+other tree follows to that target. Insertion therefore grows by about a
+gate delay against release 1.1, well inside the limits of section 3.2.
+
+The divider gates stand at the clock root. In release 1.1 the clk_div4
+gate was placed by its enable's logic far from the root, so that its clock
+ran through three repair buffers, and a delay cell of the balance step's
+first pass stayed at the divider root after the second pass had lowered the
+target. Release 2.0 takes out first-pass delay cells of a tree that then
+stands late.
+
+10.4 Sign-off
+-------------
+
+Each level has a sign-off configuration of its own, ``rgm_lane-r20`` and
+``rgm_top-r20``, that includes the locked limits, with a goal on the
+workload power at TT derived from the committed prediction. Equivalence
+is proved against the release 2.0 RTL. The own checks run on both levels
+as for release 1.1, with release 1.3's shift-mode exception (E31) in the
+top's shift constraints from the start. The lane has no shift-mode hold
+stage, so it needs no such exception.

@@ -8,9 +8,9 @@ PYTHON       ?= python3
 PICTURE      ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 LANE_NETLIST ?= $(BUILD)/rgm_lane/synth/rgm_lane.v
-LANE_SDC     ?= constraints/rgm_lane.func.sdc
+LANE_SDC     ?= $(SRC)constraints/rgm_lane.func.sdc
 TOP_NETLIST  ?= $(BUILD)/rgm_top/synth/rgm_top.v
-TOP_SDC      ?= constraints/rgm_top.func.sdc
+TOP_SDC      ?= $(SRC)constraints/rgm_top.func.sdc
 # The top is built on the routed lane's hand-off views. The placed lane's
 # views are kept for a top that starts before the lane is routed.
 LANE_VIEWS   := $(BUILD)/rgm_lane/handoff
@@ -20,8 +20,8 @@ COMMON       := $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/open.tcl
 
 # A variant's own script, where it has one, stands for the stock one, and its
 # settings files are inputs of every stage of their level
-variant_script = $(firstword $(if $(VARIANT_TAG),$(wildcard $(FLOW_DIR)/$(basename $(1))_$(VARIANT_TAG).tcl)) $(FLOW_DIR)/$(1))
-variant_files  = $(if $(VARIANT_TAG),$(sort $(wildcard $(FLOW_DIR)/*$(1)*_$(VARIANT_TAG).tcl)))
+variant_script = $(firstword $(foreach tag,$(VARIANT_TAGS),$(wildcard $(FLOW_DIR)/$(basename $(1))_$(tag).tcl)) $(FLOW_DIR)/$(1))
+variant_files  = $(sort $(foreach tag,$(VARIANT_TAGS),$(wildcard $(FLOW_DIR)/*$(1)*_$(tag).tcl)))
 LANE_VARIANT   := $(call variant_files,lane)
 TOP_VARIANT    := $(call variant_files,top)
 STAGES       := 1_floorplan 2_grid 3_scan 4_global 5_stitch 6_place

@@ -23,7 +23,7 @@ $(HANDOFF)/rgm_lane.v $(HANDOFF)/rgm_lane.pg.v &: $(LANE)/11_netlist.sum
 	    $(call pnr_stage,$(HANDOFF_NETLIST),$(LANE)/logs/11_netlist.log) \
 	    || { tail -25 $(LANE)/logs/11_netlist.log; exit 1; }
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/rgm_lane.$(mode).sdc): $(HANDOFF)/rgm_lane.%.sdc: constraints/rgm_lane.%.sdc
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/rgm_lane.$(mode).sdc): $(HANDOFF)/rgm_lane.%.sdc: $(SRC)constraints/rgm_lane.%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 

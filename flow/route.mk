@@ -95,7 +95,7 @@ lane-timing: $(LANE)/9_route.odb
 	@for stage in 7_cts 8_groute 9_route; do \
 	    for mode in $(LANE_MODES); do \
 	        echo "== rgm_lane $$stage $$mode"; \
-	        TIMING_STAGE=$$stage MODE=$$mode LEVEL=rgm_lane RESULTS=$(LANE) SDC=constraints/rgm_lane.$$mode.sdc \
+	        TIMING_STAGE=$$stage MODE=$$mode LEVEL=rgm_lane RESULTS=$(LANE) SDC=$(SRC)constraints/rgm_lane.$$mode.sdc \
 	            $(call pnr_stage,$(FLOW_DIR)/mode_timing.tcl,$(LANE)/logs/$${stage}_$$mode.log) \
 	            || { tail -25 $(LANE)/logs/$${stage}_$$mode.log; exit 1; }; \
 	        cat $(LANE)/reports/$${stage}_$${mode}_summary.txt; \

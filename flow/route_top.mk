@@ -23,7 +23,7 @@ $(TOP)/7_cts.odb: $(TOP)/7_cts.sum
 
 # Hold of the shift mode is repaired in a session of its own, with the shift
 # SDC alone, after the functional repair
-TOP_SHIFT_SDC := constraints/rgm_top.shift.sdc
+TOP_SHIFT_SDC := $(SRC)constraints/rgm_top.shift.sdc
 
 $(TOP)/8_groute.sum: $(TOP)/7_cts.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ROUTE_COMMON) \
                      $(FLOW_DIR)/top_global_route.tcl $(call variant_script,top_shift_hold.tcl) FORCE
@@ -63,13 +63,13 @@ $(TOP_GDS): $(TOP)/10_gds.sum
 # ------------------------------------------------------------ stage 11: hand-off
 # Netlist, DEF and the constraints of both modes. The abstract, the models,
 # the SPEF and the netlist with supplies are made in handoff.mk.
-$(TOP)/11_handoff.sum: $(TOP)/9_route.odb constraints/rgm_top.func.sdc constraints/rgm_top.shift.sdc FORCE
+$(TOP)/11_handoff.sum: $(TOP)/9_route.odb $(SRC)constraints/rgm_top.func.sdc $(SRC)constraints/rgm_top.shift.sdc FORCE
 	$(stage_sum)
 $(TOP_HANDOFF)/rgm_top.v: $(TOP)/11_handoff.sum
 	@mkdir -p $(@D)
 	cp $(TOP)/9_route.v $(TOP_HANDOFF)/rgm_top.v
 	cp $(TOP)/9_route.def $(TOP_HANDOFF)/rgm_top.def
-	cp constraints/rgm_top.func.sdc constraints/rgm_top.shift.sdc $(TOP_HANDOFF)/
+	cp $(SRC)constraints/rgm_top.func.sdc $(SRC)constraints/rgm_top.shift.sdc $(TOP_HANDOFF)/
 
 # ------------------------------------------------------------ targets and checks
 .PHONY: top-cts top-global-route top-route top-route-check top-gds top-handoff top-timing
@@ -92,7 +92,7 @@ top-timing: $(TOP)/9_route.odb
 	@for stage in 7_cts 8_groute 9_route; do \
 	    for mode in $(TOP_MODES); do \
 	        echo "== rgm_top $$stage $$mode"; \
-	        TIMING_STAGE=$$stage MODE=$$mode LEVEL=rgm_top RESULTS=$(TOP) SDC=constraints/rgm_top.$$mode.sdc \
+	        TIMING_STAGE=$$stage MODE=$$mode LEVEL=rgm_top RESULTS=$(TOP) SDC=$(SRC)constraints/rgm_top.$$mode.sdc \
 	        LANE_VIEWS=$(LANE_VIEWS) $(call pnr_stage,$(FLOW_DIR)/mode_timing.tcl,$(TOP)/logs/$${stage}_$$mode.log) \
 	            || { tail -25 $(TOP)/logs/$${stage}_$$mode.log; exit 1; }; \
 	        cat $(TOP)/reports/$${stage}_$${mode}_summary.txt; \

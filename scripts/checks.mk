@@ -25,11 +25,11 @@ CHECK_CORNERS       := SS FF
 LANE_FINAL     ?= $(BUILD)/rgm_lane/9_route
 LANE_SPEF      ?= $(BUILD)/rgm_lane/handoff/rgm_lane_CORNER.spef
 LANE_CHAINS    ?= $(BUILD)/rgm_lane/scan_chains.txt
-LANE_MODE_SDC  ?= constraints/rgm_lane.MODE.sdc
+LANE_MODE_SDC  ?= $(SRC)constraints/rgm_lane.MODE.sdc
 TOP_FINAL      ?= $(BUILD)/rgm_top/9_route
 TOP_SPEF       ?= $(BUILD)/rgm_top/reports/9_route.spef
 TOP_CHAINS     ?= $(BUILD)/rgm_top/scan_chains.txt
-TOP_MODE_SDC   ?= constraints/rgm_top.MODE.sdc
+TOP_MODE_SDC   ?= $(SRC)constraints/rgm_top.MODE.sdc
 LANE_INSTANCES := $(foreach lane,0 1 2 3 4 5 6 7,u_lane$(lane))
 
 flat_netlists_rgm_lane = $(LANE_FINAL).v
@@ -168,7 +168,7 @@ checks-scan-top:
 	    --netlist $(TOP_FINAL).v --netlist $(LANE_FINAL).v \
 	    --chains $(TOP_CHAINS) --block-chains $(LANE_CHAINS) --blocks 8 \
 	    --clock clk_scan --set scan_mode=1 --set scan_en=1 --set rst_core_n=1 --set rst_fh_n=1 \
-	    --models $(CELL_MODELS) $(addprefix --macro-model ,$(sort $(wildcard rtl/macros/*.sv))) \
+	    --models $(CELL_MODELS) $(addprefix --macro-model ,$(addprefix $(SRC),$(sort $(wildcard rtl/macros/*.sv)))) \
 	    --out $(SCAN_TOP_DIR)
 	$(call sim_check,$(SCAN_TOP_DIR)/files.f,scan_shift_tb,$(SCAN_TOP_DIR)/sim.log,SCAN PASS)
 
@@ -177,14 +177,14 @@ checks-scan-top:
 # ============================================================================
 
 XCHECK_DIR   = $(CHECK_DIR)/xcheck
-XCHECK_BENCH ?= tests/checks/rgm_xcheck_tb.sv
-XCHECK_RTL   ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rgm_top.json'))['files']))")
+XCHECK_BENCH ?= $(SRC)tests/checks/rgm_xcheck_tb.sv
+XCHECK_RTL   ?= $(addprefix $(SRC),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rgm_top.json'))['files']))"))
 
 .PHONY: checks-xcheck
 checks-xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' $(foreach group,SEQ INVBUF SIMPLE AO,"-v $(firstword $(wildcard $(CELL_MODELS)/asap7sc7p5t_$(group)_RVT_*.v))") \
-	    $(sort $(wildcard rtl/macros/*.sv)) $(XCHECK_RTL) $(XCHECK_BENCH) > $(XCHECK_DIR)/files.f
+	    $(addprefix $(SRC),$(sort $(wildcard rtl/macros/*.sv))) $(XCHECK_RTL) $(XCHECK_BENCH) > $(XCHECK_DIR)/files.f
 	$(call sim_check,$(XCHECK_DIR)/files.f,rgm_xcheck_tb,$(XCHECK_DIR)/sim.log,XCHECK PASS)
 
 # ============================================================================
