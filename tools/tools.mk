@@ -96,6 +96,18 @@ eq-lane-synth: $(BUILD)/rgm_lane/synth/rgm_lane.v
 	$(call eq_job,$(EQ_LANE)/synth,$<,)
 	$(call eq_run,$(EQ_LANE)/synth)
 
+# Release 2.0's synthesized lane against release 1.2's lane RTL in rtl/,
+# clock gates standing for the enables of the flops they clock
+EQ_R12_TEMPLATE := tools/eqcheck_lane_r12.yaml.in
+
+.PHONY: eq-lane-r12
+eq-lane-r12: $(BUILD)/rgm_lane/synth/rgm_lane.v
+	rm -rf $(EQ_LANE)/r12 && mkdir -p $(EQ_LANE)/r12/in
+	$(call synth_reference,rgm_lane,$(EQ_LANE)/r12/in/ref.v,,rtl/rgm_clock_gate.sv $(sort $(wildcard rtl/rgm_lane*.sv)))
+	cp $< $(EQ_LANE)/r12/in/net.v
+	sed -e '/^#/d' -e "s|@LIBERTY@|$(EQ_LIBERTY)|" $(EQ_R12_TEMPLATE) > $(EQ_LANE)/r12/job.yaml
+	$(call eq_run,$(EQ_LANE)/r12)
+
 # The placed lane after the scan stitch, in functional mode
 .PHONY: eq-lane
 eq-lane: $(BUILD)/rgm_lane/6_place.odb $(BUILD)/rgm_lane/synth/rgm_lane.v
