@@ -88,51 +88,16 @@ proc undelay_root {name measure} {
     }
 }
 
-# A grid bank's gate takes about 35 ps at SS, so the memory tree can stand
-# later than the lanes' registers however short it is. The lanes' tree is
-# then delayed at its root until the memories meet their mean, and every
-# other tree follows to that later target.
-lappend balance_chains lane_delay*
-
-proc lane_target {} {
-    return [expr {[lane_register_mean] + $::balance_offset}]
-}
-
-# The clk_core root net, found from the lanes' root buffer past any delay
-# cells of the lanes' own chain
-proc core_root_net {} {
-    set block [ord::get_db_block]
-    set net [[$block findITerm [lindex [net_loads_named lane_clock_root] 0]] getNet]
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match lane_delay_* [$driver getName]]} {
-            return [$net getName]
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-}
-
 proc delay_trees {} {
     global target balance_offset delay_pass
-    set core_root [core_root_net]
+    set core_root [[[[ord::get_db_block] findITerm [lindex [net_loads_named lane_clock_root] 0]] getNet] getName]
     set memory_pins [memory_sink_pins]
     set memory_measure [list arrival_mean $memory_pins]
     set divider_measure {tcl::mathfunc::max [group_mean clk_div2] [group_mean clk_div4]}
 
-    # Lanes to the memories
-    set target [eval $memory_measure]
-    if {$delay_pass == 1} {
-        undelay_root lane lane_target
-    }
-    delay_root $core_root [except lane_clock_root lane_delay] lane_target lane
-
-    # Every other tree to the lanes
-    set target [lane_target]
+    # Every tree to the lanes. The memory tree may stay late by about its
+    # gates' delay: the trees are never made earlier.
+    set target [expr {[lane_register_mean] + $balance_offset}]
     if {$delay_pass == 1} {
         undelay_root clk_core {group_mean clk_core}
         undelay_root memory $memory_measure

@@ -14,7 +14,7 @@ R20_FUNCTION  = signoff run -D build=$(BUILD)
 # the build reads the copy's files through SRC.
 ifeq ($(TOP_RELEASE),2.0)
 $(R20_SRC)/designs/rgm_top.json: $(ECO13_SRC)/designs/rgm_top.json $(R20_PATCHES) $(R20_FILES) \
-                                 eco/rgm_top.json.in eco/r20/rgm_lane.json.in eco/r20/r20.mk
+                                 eco/rgm_top.json.in eco/r20/rgm_lane.json.in
 	@rm -rf $(R20_SRC) && mkdir -p $(R20_SRC)
 	@cp -r $(ECO13_SRC)/. $(R20_SRC)/
 	@for patch in $(R20_PATCHES); do \
@@ -64,6 +64,16 @@ sim-clock-gates: $(BUILD)/sim/clock_gates.f
 	    $(BUILD)/sim/clock_gates_*.log | sort -u | wc -l); \
 	echo "macro clocks accessed in some run: $$used of $(R20_MACRO_CLOCKS)"; \
 	[ "$$used" = $(R20_MACRO_CLOCKS) ]
+
+# Each lane gate passes exactly the edges at which release 1.3 loaded its
+# registers, counted inside the RTL by a wrapper around the bench
+$(BUILD)/sim/lane_gates.f: $(BUILD)/sim/rgm_top.f $(SRC)tb/rgm_tb_lane_gates.sv
+	cat $< > $@
+	echo $(SRC)tb/rgm_tb_lane_gates.sv >> $@
+
+.PHONY: sim-lane-gates
+sim-lane-gates: $(BUILD)/sim/lane_gates.f
+	$(call bench_runs,$(BUILD)/sim/lane_gates.f,rgm_tb_lane_gates,LANE GATES PASS,lane_gates_)
 
 # Enable duty of every memory and register group on the workload, on
 # release 1.3's RTL, whose duties the prediction takes
@@ -118,10 +128,11 @@ R20_CHECKS := checks-r20-exception checks-scan-bus
 
 # ------------------------------------------------------------ CI
 # CI's steps of release 2.0, each a make of its own in the release's folder
-R20_CI_STEPS := function-r20-top function-r20-lane sim-clock-gates flow-ci eq-lane early-r20-lane
+R20_CI_STEPS := function-r20-top function-r20-lane sim-clock-gates sim-lane-gates flow-ci eq-lane eq-lane-r12 \
+                early-r20-lane early-r20-top
 
-.PHONY: $(addprefix r20-ci/,$(R20_CI_STEPS))
-$(addprefix r20-ci/,$(R20_CI_STEPS)): r20-ci/%:
+.PHONY: $(addprefix r20-ci-,$(R20_CI_STEPS))
+$(addprefix r20-ci-,$(R20_CI_STEPS)): r20-ci-%:
 	$(MAKE) --no-print-directory TOP_RELEASE=2.0 $*
 
 # ------------------------------------------------------------ prediction
