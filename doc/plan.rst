@@ -1272,28 +1272,45 @@ multiplexer stays behind it.
 ------------------------
 
 A gate's enable is timed to the gate's clock pin, which lies one gate
-delay (about 35 ps at SS) ahead of its macro's or registers' clock pins.
-A grid bank's ``ce`` leaves the lane inside the 500 ps output budget of
-the bank pins and reaches the bank's gate beside the macro, so its gate
-check has the same margin less the gate delay. The read and write
-latencies of section 2.2 are unchanged, because the gates add no register.
+delay (about 35 ps at SS) ahead of its macro's clock pin, and for a lane
+group the group's own tree further ahead of its registers. The kit's gate
+checks its enable for setup and hold against that pin, and sign-off times
+those checks with the rest. A grid bank's ``ce`` leaves the lane inside the
+500 ps output budget of the bank pins and reaches the bank's gate beside the
+macro. The routing stage reports every gate's enable slack at SS and FF.
+The read and write latencies of section 2.2 are unchanged, because the
+gates add no register and every macro completes an access at the edge that
+its enable passes (the models act on that edge alone, and the views give
+each output an arc from that edge).
 
 The grid banks' gates stand beside their macros' clock pins, and their
 clock pins hang on the memory tree. The descriptor buffer's read gates stay
 on the register tree and its write gates on the clk_fh tree, and the PBCH
 gate on the clk_div4 tree. The balance step measures each tree at the
-macros' own clock pins, behind the gates. The memory tree is then later
-than the lanes' registers by about a gate delay, however short it is, so
-the lanes' tree is delayed at its root to the memories' mean and every
-other tree follows to that target. Insertion therefore grows by about a
-gate delay against release 1.1, well inside the limits of section 3.2.
+macros' own clock pins, behind the gates, and every tree is delayed at its
+root to the lanes' mean less 10 ps, as in release 1.1. Trees are never made
+earlier, so the memory tree can stand later than that target by up to a gate
+delay at the tree stage. On extracted metal it reads about 30 ps faster than
+there, against about 20 ps for the lanes' tree, so the grid banks end within
+about 20 ps of the lanes' registers. Delaying the lanes' tree to the
+memories instead left every other tree 20 to 50 ps early on extracted metal
+and 206 lane bus ends short of hold at FF.
 
 The divider gates stand at the clock root. In release 1.1 the clk_div4
 gate was placed by its enable's logic far from the root, so that its clock
-ran through three repair buffers, and a delay cell of the balance step's
-first pass stayed at the divider root after the second pass had lowered the
-target. Release 2.0 takes out first-pass delay cells of a tree that then
-stands late.
+ran through three repair buffers. A delay cell of the balance step's first
+pass also stayed at the divider root after the second pass had lowered the
+target, and release 2.0 takes out first-pass delay cells of a tree that then
+stands late. The clk_div4 tree still stands latest, about 30 ps after the
+lanes' mean, because the tree builder balances its 171 registers to the
+PBCH memory's clock pin at the east end of the band (section 5.4), and so
+routes their branch out to that end and back.
+
+Detailed routing takes a few ps of hold from the repair at global route.
+Each functional end left under the flow's routed margin of 10 ps at FF or
+SS then gets a delay cell in front of its pin, where its setup slack at SS
+is 40 ps or more, and only those cells and their nets are placed and routed
+again.
 
 10.4 Sign-off
 -------------
