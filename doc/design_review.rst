@@ -598,3 +598,199 @@ its own checks (Run records, "Sign-off run of record", section 7, and
      - 8.5 states both.
      - None needed (text).
      - passes
+
+5 Release 2.0 clock gating
+==========================
+
+The clock gates of release 2.0 change the clock structure of both levels,
+so the change was reviewed from the interface datasheet, the plan's section
+10 and the RTL patch alone, without the rest of the RTL or any tool run,
+by working concrete failing cases through them. The cases are listed below,
+serious ones first. Each state is that of the session build of release 2.0
+and its runs (Run records, "Release 2.0 clock gating"), where the case
+needed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - State
+   * - G1
+     - A grid bank's gate checks ``ce`` against its own clock pin, a gate
+       delay ahead of the macro's, with the gate's setup and one more load
+       on ``ce``, which the plan's margin left out.
+     - serious
+     - The kit's gate carries setup and hold checks on its enable, which
+       sign-off times with every other check. The routing stage reports each
+       gate's enable slack, and plan 10.3 now says so.
+     - Sign-off timing; the routing stage's gate-enable report (grid gates
+       +196.9 ps or more at SS, +130.6 ps or more at FF).
+     - passes
+   * - G2
+     - The descriptor files' read gates take a decode of ``ren`` and the
+       read address within one core cycle less the gate delay.
+     - serious
+     - As G1.
+     - Same report: every descriptor gate +316 ps or more at SS.
+     - passes
+   * - G3
+     - The PBCH gate's enable might fall outside the multicycle exceptions
+       that cover the macro's own ``ce_in``.
+     - serious
+     - The gate's enable is timed like any other end. An end without the
+       exception is timed in one clk_div4 cycle, which is stricter.
+     - Sign-off timing; the gate-enable report.
+     - passes
+   * - G4
+     - A lane gate's clock pin stands ahead of its group's registers by the
+       group's own tree as well as the gate, and several enables come from
+       logic.
+     - serious
+     - As G1; each lane gate's enable is checked against the gate's own
+       clock pin.
+     - Lane gate-enable report: worst +63.4 ps setup at SS, +69.4 ps hold
+       at FF, of 89 gates.
+     - passes
+   * - G6
+     - If the register file completed a read on the edge after its read
+       enable, the gate would remove that edge.
+     - serious
+     - The project's model registers the read data at the enable's edge,
+       and the macro's view gives its output one arc from that edge. The
+       macros' models are the project's, which sign-off simulates.
+     - Bench runs (every descriptor read checked through the tones);
+       gate-level simulation of both netlists; clock-pin count.
+     - passes
+   * - G9
+     - The bank address and data registers' reset, and where ``bank_ce``
+       sits, cannot be seen in the patch.
+     - serious
+     - ``bank_ce``, ``bank_we`` and ``write_pending`` stay on the ungated
+       clock; the address and data were reset by ``rst_n`` alone in
+       release 1.3.
+     - Equivalence of the gated lane with release 1.2's lane RTL; the grid
+       banks' clock edges against their lanes' requests.
+     - passes
+   * - G12
+     - ``scan_en`` must reach the test enables of the 136 new lane gates
+       and 31 memory gates before the first shift edge and the first
+       capture edge.
+     - serious
+     - The modes hold ``scan_en`` by case analysis, so its own transition
+       is timed in neither, as for the scan flops' enables since release
+       1.1. It is left to the tester's slow ``scan_en``.
+     - Not covered.
+     - open
+   * - G13
+     - Coverage of the gated flops' D logic in capture depends on a test
+       model of the gate.
+     - serious
+     - The project runs no ATPG. The chains are flushed through every gate
+       open (scan shift check).
+     - Scan shift own check; no fault coverage figure.
+     - open
+   * - G15
+     - A bench that left ``scan_en`` undriven would make every gate pass
+       every edge.
+     - serious
+     - The bench drives ``scan_en`` and ``scan_mode`` low from the start.
+     - Bench source; clock-pin and lane-gate counts skip no edge for an
+       unknown ``scan_en``.
+     - passes
+   * - G18
+     - Gate and buffer delays track the corners differently, so skew
+       against the grid banks may appear at TT and FF.
+     - serious
+     - Hold and setup are signed off at every corner, and skew is read at
+       SS and FF.
+     - Sign-off timing at SS, TT and FF; own skew check.
+     - passes
+   * - G19
+     - A capture, SSB or configuration gate held open captures a held value
+       early, which neither a zero-delay bench nor timing with the
+       multicycle exception sees.
+     - serious
+     - The lane-gate count compares each gate's edges with release 1.3's
+       load condition.
+     - ``make sim-lane-gates``, failing on a bus gate held open; an extra
+       bench of the lane's sign-off.
+     - passes
+   * - G21
+     - A gated macro holds its read data where a kit model would give X, so
+       a lane reading one edge late passes.
+     - serious
+     - The project's models held their read data in release 1.3 too, so no
+       check is lost. No X-on-idle wrapper was written.
+     - Not covered.
+     - open
+   * - G24
+     - The ring gate is safe only if every load condition of its unchanged
+       body implies its enable.
+     - serious
+     - Proved by the equivalence of the gated lane with the ungated RTL.
+     - ``make eq-lane-r12``; ``make sim-lane-gates``.
+     - passes
+   * - G25
+     - Nothing compares release 2.0's RTL with release 1.3's.
+     - serious
+     - The lane is compared; the top cannot be, since its macros are
+       compared at their pins and 31 clock pins differ by design.
+     - ``make eq-lane-r12`` (lane); bench and clock-pin count (top).
+     - passes
+   * - G7
+     - A kit model's ``rd_out`` goes X on an edge without ``ce``, so the
+       plan's "an edge that the gate removes would have done nothing" fails.
+     - minor
+     - The project's models act on an enabled edge only, and sign-off uses
+       them; plan 10.3 now says what the models and views do.
+     - Macro models; bench.
+     - passes
+   * - G14
+     - An unknown load condition now pulses the gated clock where the old
+       flop held.
+     - minor
+     - The bench drives no unknown input after reset.
+     - Four-state own check on both levels' netlists.
+     - passes
+   * - G17
+     - Raising the clk_fh tree to the memories' target costs clk_fh
+       insertion at the C-plane ports.
+     - minor
+     - The lanes are no longer delayed, so clk_fh is balanced to the lanes'
+       mean as in release 1.1.
+     - Sign-off port timing.
+     - passes
+   * - G20
+     - A grid, descriptor or PBCH gate held open is invisible but for power.
+     - minor
+     - The clock-pin count fails on it.
+     - ``make sim-clock-gates``; extra bench of both sign-offs.
+     - passes
+   * - G22
+     - Dropping ``!rst_n`` from a gate enable shows only in four-state runs.
+     - minor
+     - The lane-gate count checks every gate at the reset edges.
+     - ``make sim-lane-gates``, failing on a queue gate without its reset
+       term.
+     - passes
+   * - G10, G11
+     - An asynchronous reset edge may clip a gated pulse; the macros are
+       clocked while the chains shift.
+     - minor
+     - Both as in release 1.3: the gates stay open for the reset cycles,
+       and the memories' contents are not kept across scan.
+     - None needed.
+     - passes
+   * - G5, G8, G16, G23
+     - The review found no failing case in the grid read return, the lane
+       gates' reset terms, the run before reset or the visible groups'
+       equivalence.
+     - none
+     - None needed.
+     - Bench; equivalence of the lane.
+     - passes

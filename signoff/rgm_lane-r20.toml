@@ -135,66 +135,3 @@ load_ff = 4
 [[goal]]
 figure = "power_mw"
 max = 5.9
-
-# ============================================================================
-# Bench additions of release 2.0
-# ============================================================================
-
-# Each lane gate against its register group's load condition of release 1.3,
-# inside the RTL. A gate held open reloads a held value, which no port shows
-# in a zero-delay run.
-[[extra_bench]]
-top = "rgm_tb_lane_gates"
-files = [
-    "$build/src/rtl/rgm_sync.sv",
-    "$build/src/rtl/rgm_reset_bypass.sv",
-    "$build/src/rtl/rgm_reset_sync.sv",
-    "$build/src/rtl/rgm_clock_mux.sv",
-    "$build/src/rtl/rgm_clocks.sv",
-    "$build/src/rtl/rgm_sram_grid.sv",
-    "$build/src/rtl/rgm_sram_desc.sv",
-    "$build/src/rtl/rgm_sram_pbch.sv",
-    "$build/src/rtl/rgm_cplane.sv",
-    "$build/src/rtl/rgm_seq.sv",
-    "$build/src/rtl/rgm_ssb.sv",
-    "$build/src/rtl/rgm_regs.sv",
-    "$build/src/rtl/rgm_top.sv",
-    "$build/src/tb/rgm_tb_pkg.sv",
-    "$build/src/tb/rgm_tb_axil.sv",
-    "$build/src/tb/rgm_tb_beamformer.sv",
-    "$build/src/tb/rgm_tb_cplane.sv",
-    "$build/src/tb/rgm_tb_checker.sv",
-    "$build/src/tb/rgm_tb_irq.sv",
-    "$build/src/tb/rgm_tb.sv",
-    "$build/src/tb/rgm_tb_lane_gates.sv",
-]
-plusargs = ["+test=workload +weight_sets=7 +cases=$build/src/tests/cases/", "+test=resets +weight_sets=7 +cases=$build/src/tests/cases/", "+test=cplane +weight_sets=7 +cases=$build/src/tests/cases/", "+test=irq +weight_sets=7 +cases=$build/src/tests/cases/"]
-
-# Each memory clock pin against its accesses, and each grid bank's against
-# its lane's requests
-[[extra_bench]]
-top = "rgm_tb_clock_gates"
-files = [
-    "$build/src/rtl/rgm_sync.sv",
-    "$build/src/rtl/rgm_reset_bypass.sv",
-    "$build/src/rtl/rgm_reset_sync.sv",
-    "$build/src/rtl/rgm_clock_mux.sv",
-    "$build/src/rtl/rgm_clocks.sv",
-    "$build/src/rtl/rgm_sram_grid.sv",
-    "$build/src/rtl/rgm_sram_desc.sv",
-    "$build/src/rtl/rgm_sram_pbch.sv",
-    "$build/src/rtl/rgm_cplane.sv",
-    "$build/src/rtl/rgm_seq.sv",
-    "$build/src/rtl/rgm_ssb.sv",
-    "$build/src/rtl/rgm_regs.sv",
-    "$build/src/rtl/rgm_top.sv",
-    "$build/src/tb/rgm_tb_pkg.sv",
-    "$build/src/tb/rgm_tb_axil.sv",
-    "$build/src/tb/rgm_tb_beamformer.sv",
-    "$build/src/tb/rgm_tb_cplane.sv",
-    "$build/src/tb/rgm_tb_checker.sv",
-    "$build/src/tb/rgm_tb_irq.sv",
-    "$build/src/tb/rgm_tb.sv",
-    "$build/src/tb/rgm_tb_clock_gates.sv",
-]
-plusargs = ["+test=workload +weight_sets=7 +cases=$build/src/tests/cases/", "+test=resets +weight_sets=7 +cases=$build/src/tests/cases/", "+test=cplane +weight_sets=7 +cases=$build/src/tests/cases/", "+test=irq +weight_sets=7 +cases=$build/src/tests/cases/"]

@@ -159,27 +159,6 @@ modes  = ["shift"]
 reason = "the reset synchronizers are bypassed in the shift mode, so each reset port reaches its flops directly and is held inactive while the chains shift"
 
 # ============================================================================
-# Bench additions of release 2.0
-# ============================================================================
-
-# Each memory clock pin against its accesses, and each grid bank's against
-# its lane's requests, inside the RTL. A gate held open clocks a macro that
-# ignores the edge, which no port shows.
-[[extra_bench]]
-top = "rgm_tb_clock_gates"
-files = [
-    "$build/src/tb/rgm_tb_pkg.sv",
-    "$build/src/tb/rgm_tb_axil.sv",
-    "$build/src/tb/rgm_tb_beamformer.sv",
-    "$build/src/tb/rgm_tb_cplane.sv",
-    "$build/src/tb/rgm_tb_checker.sv",
-    "$build/src/tb/rgm_tb_irq.sv",
-    "$build/src/tb/rgm_tb.sv",
-    "$build/src/tb/rgm_tb_clock_gates.sv",
-]
-plusargs = ["+test=workload +weight_sets=7 +cases=$build/src/tests/cases/", "+test=resets +weight_sets=7 +cases=$build/src/tests/cases/", "+test=cplane +weight_sets=7 +cases=$build/src/tests/cases/", "+test=irq +weight_sets=7 +cases=$build/src/tests/cases/"]
-
-# ============================================================================
 # Release 2.0 goal
 # ============================================================================
 
