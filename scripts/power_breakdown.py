@@ -19,7 +19,7 @@ MACRO = re.compile(r"^fake")
 KIT_CELL = re.compile(r"_ASAP7_75t_(?:R|L|SL)$")
 
 SHIFT_STAGE = re.compile(r"^(?:eco_)?shift_hold_\d+$")
-HOLD_REPAIR = re.compile(r"^hold\d+$")
+HOLD_REPAIR = re.compile(r"^(?:hold\d+|route_hold_\d+)$")
 REPAIR = re.compile(r"^(?:rebuffer|max_length|load_slew|wire|split|max_cap|fanout)\d+$")
 PORT_BUFFER = re.compile(r"^(?:input\d+|output\d+|port_buffer_\w+|scan_out_buffer\w*)$")
 SCAN_ENABLE = re.compile(r"^(?:scan_en_buffer\w*|scan_repeater_\d+)$")

@@ -227,7 +227,7 @@ define power_sessions
 endef
 
 POWER_TOP_ODB = $(if $(filter 1.3,$(TOP_RELEASE)),$(ECO13_TOP),$(if $(filter 1.2,$(TOP_RELEASE)),$(ECO_TOP),$(TOP)))/9_route.odb
-POWER_TOP_SDC = $(if $(filter 1.3,$(TOP_RELEASE)),$(ECO13_FUNC_SDC),$(if $(filter 1.2,$(TOP_RELEASE)),$(ECO_SDC),constraints/rgm_top.func.sdc))
+POWER_TOP_SDC = $(if $(filter 1.3,$(TOP_RELEASE)),$(ECO13_FUNC_SDC),$(if $(filter 1.2,$(TOP_RELEASE)),$(ECO_SDC),$(SRC)constraints/rgm_top.func.sdc))
 
 .PHONY: power-breakdown
 power-breakdown: PNR_THREADS = 3
