@@ -55,6 +55,14 @@ r11_top_signoff_record      sign-off  +67.2      0         +11.9     4        0 
 r13_top_first_trial         sign-off  +51.9      0         +13.2     n/a      0     n/a
 r13_top_second_trial        sign-off  +51.0      0         +12.8     n/a      0     n/a
 r13_top_signoff_record      sign-off  +51.0      0         +12.8     n/a      0     n/a
+r20_top_trial_1             9 routed  +61.2      0         +10.9     0        0     n/a
+r20_top_trial_3             9 routed  +14.1      0         -18.5     0        0     n/a
+r20_top_trial_4             9 routed  +32.4      0         +4.3      0        0     n/a
+r20_lane_route              9 routed  +17.1      0         +10.0     0        0     2,903
+r20_top_route               9 routed  +48.1      0         +11.8     0        0     3,663
+r20_top_trial_6             9 routed  +58.4      0         +9.7      0        0     n/a
+r20_lane_signoff            sign-off  +23.5      0         +9.8      n/a      0     2,903
+r20_top_signoff             sign-off  +52.5      0         +13.2     n/a      0     3,663
 =========================== ========= ========== ========= ========= ======== ===== ==========
 
 WNS and TNS are for clk_core, the worst clock of each run. Hold is the worst
@@ -70,6 +78,13 @@ the sign-off timing and electrical checks of that layout. The release 1.1
 lane of r11_top_third_route places its chain ports under their chains, and
 the two record rows are the run of record at 28980d1, which rebuilt both
 levels from an empty folder and gave the same routed top.
+
+Rows that start with ``r20_`` are release 2.0's layouts of both levels
+(runs/r20_gating.rst, section 4). The route and sign-off rows are the
+layout that the flow keeps, whose sign-off runs from the session build and
+from a clean clone of dd87a0c agree; the trials are the top's clock tree
+variants. Their timing is the flow's at SS and FF after the routed hold
+pads, where the trial had them.
 
 Rows that start with ``r13_`` are the release 1.3 ECO on release 1.2's
 routed top (runs/r13_power.rst): its two trials, with partial sign-off

@@ -1,0 +1,255 @@
+.. ============================================================================
+.. r20_gating.rst: release 2.0 clock gating of both levels
+.. ============================================================================
+
+==============================
+Release 2.0 clock gating
+==============================
+
+1 Duty on the workload
+======================
+
+Release 2.0 gates the memories' clocks and the lanes' rarely loaded
+register groups. The duties below come from ``make sim-duty``, which runs
+the enable probe (eco/r20/tb/rgm_tb_duty.sv) around the bench on release
+1.3's RTL with the sustained workload of the run of record (``+test=workload
++weight_sets=7``, 100,162 clk_core edges, 31,848 clk_fh and 25,072
+clk_div4). The probe counts, at each edge of a memory's clock, whether its
+access enable is true, and at each core edge whether a register group's
+load condition (reset included) is true. All 24 grid banks and all eight
+lanes give the same duties.
+
+===================================== ========== ====== ===========
+Memory                                Clock      Duty   Pins
+===================================== ========== ====== ===========
+Grid bank (each of 24)                clk_core   0.1744 ``clk``
+Descriptor file 0, 1, 2, write        clk_fh     0.0040, 0.0023, 0.0024
+Descriptor file 0, 1, 2, read         clk_core   0.0000, 0.0013, 0.0042
+PBCH memory                           clk_div4   0.0106 ``clk``
+===================================== ========== ====== ===========
+
+The probe lists 48 register groups of a lane and 55 of the top. The lane
+groups that release 2.0 gates, each with 8 flops or more and a duty of 0.5
+or less, are below. The flops are those of release 1.3's netlist that the
+prediction (section 2) finds behind each gate. The lanes' weight words and
+gain entries (2,048 flops behind 72 gates) were gated already and draw
+about 0.6 nW a flop at their clock pins, so they are left out. Every other
+group either loads at every edge or holds fewer than 8 flops, and the top's
+groups are measured only (duties 0.0002 to 1.0 a core edge, listed by the
+probe).
+
+================================= ===== ===== ======= ===================================
+Gate (each lane)                  Gates Flops Duty    Enable, with ``!rst_n``
+================================= ===== ===== ======= ===================================
+``u_ssb_gate``                    1     34    0.2503  SSB tone port, end of phase 3
+``u_cfg_gate``                    1     41    0.5002  configuration port, phases 1 and 3
+``u_head_gate``                   1     22    0.0822  bin counters, once a bin
+``u_desc_next_gate``              1     31    0.0059  next descriptor
+``u_desc_current_gate``           1     31    0.0059  current descriptor
+``u_capture.u_bus_gate``          1     129   0.2503  beamformer beat, end of phase 3
+``u_capture.u_count_gate``        1     14    0.1313  beat counters
+``u_capture.u_stage_gate``        1     14    0.1312  beat staging
+``u_reorder.u_accept_gate``       1     24    0.1312  accepted beat fields
+``u_reorder.u_ring_gate``         1     54    0.0286  slot bookkeeping (sum of three)
+``g_bank[K].u_address_gate``      3     24    0.1749  bank address, each access
+``g_bank[K].u_data_gate``         3     192   0.0876  bank write data, each write
+``u_ssb_mult.u_queue_gate``       1     192   0.0823  SSB tone queue, once a bin
+================================= ===== ===== ======= ===================================
+
+Release 1.3's breakdown gave clock gating of the lanes an upper estimate of
+19 mW, from the 2,934 registers of a lane that change in under 1% of the
+core cycles and the 754 that change in under 5%. Of the first, 2,048 are
+the gated weight and gain flops, whose clock pins already drew next to
+nothing, so the estimate counted them by number but not by power. Most of
+the rest load at every edge with data that seldom changes, which no enable
+can gate. The groups above save 0.977 mW a lane, 7.8 mW in all.
+
+2 Prediction and goals
+======================
+
+``make r20-predict``, run on release 1.3's run of record (its build folder,
+with the power sessions of ``make power-breakdown``), takes each clock
+pin's power at TT from the session with every data pin held, times the
+share of edges that its gate removes, and subtracts the gates' own power
+(0.420 uW a gate, the mean of the lane's 72 gates, which are shut nearly
+always). The descriptor files' two clock pins take the same energy an edge,
+so each file's figure is split by the clocks' edge counts. The macro
+figures rest on the macros' typical-only views, whose clock-pin energy
+holds for every edge whatever ``ce_in`` is. A compiled macro draws less on
+an edge that it ignores, so the real saving would be smaller and the
+figures are estimates.
+
+=========================================== =========== ===========
+Predicted at TT                             Before      Saving
+=========================================== =========== ===========
+Grid banks' clock pins, 24                  79.313      65.477
+Descriptor files' clock pins, 3             13.065      13.040
+PBCH memory's clock pin                     0.827       0.818
+Memory gates, 31                            n/a         -0.013
+Lane register clock pins behind the gates   1.138 each  0.977 each
+Lanes, eight                                53.366      7.818
+Top, workload power                         237.530     87.140
+=========================================== =========== ===========
+
+The prediction leaves out what the gates also save and what is hard to
+price before layout: the hold multiplexers of the 802 gated flops, which
+synthesis drops, the switching of the stubs between each memory's gate and
+its pin, and any change of the trees and repair buffers in the new
+layouts. The gates add 0.060 uW of leakage at TT, 0.813 at SS and 0.040 at
+FF in all. The goals below stand in signoff/rgm_top-r20.toml and
+signoff/rgm_lane-r20.toml, and were committed with this prediction (commit
+dbe3369) before the first sign-off of a release 2.0 layout. Two runs of
+the layout flow had been made by then, to bring up the clock tree with the
+gates, and no power was read from them.
+
+======================= ========= ========================================================
+Goal                    Max (mW)  Derivation
+======================= ========= ========================================================
+``rgm_top`` power_mw    153.0     237.530 less 87.140 is 150.390, with 2.6 mW for the new
+                                  layouts: 1% of the top's own cells and 3% of the lanes
+``rgm_lane`` power_mw   5.9       6.671 less 0.977 is 5.694, with 3% for the new layout
+======================= ========= ========================================================
+
+3 Design review and tests
+=========================
+
+The change was reviewed from the specification, the plan's new section
+and the RTL patch alone (design review, section 5), which found 25 cases.
+The runs that answer them are listed there. Three bench additions came of
+it, each seen failing on bad RTL:
+
+* ``make sim-clock-gates`` runs the bench with a wrapper that counts each of
+  the 31 memory clock pins' rising edges against the edges at which its
+  access enable was true, and each grid bank's against its lane's read and
+  write requests. It fails on release 1.3's RTL (every pin clocked at every
+  edge), on a grid gate or a read gate whose enable is tied high, and on a
+  lane's bank enable stuck high, which the plain bench passes.
+* ``make sim-lane-gates`` counts the gated clock of each of the 17 gates of
+  every lane against its group's load condition in release 1.3's RTL. It
+  fails on a bus gate held open, a ring gate without ``plan_last`` and a
+  queue gate without its reset term; the plain bench passes the last.
+* ``make eq-lane-r12`` proves the synthesized release 2.0 lane equal to
+  release 1.2's ungated lane RTL, each kit gate standing for the enable of
+  the flops it clocks (EQUIVALENT, exit 0). The same comparison of the top
+  fails by construction: the macros are compared at their pins, and 31 of
+  their clock pins are gated in release 2.0 and free in release 1.2. For
+  the memory gates the bench and the clock-pin count are therefore the
+  proof of function.
+
+4 Layout
+========
+
+Both levels were laid out again from the release 2.0 netlists with the
+release 1.1 scripts and the flow files of release 2.0. The lane's scan cell
+area is 2,642.2 um2 against 2,646.1 in release 1.1, a starting utilization
+of 61.97% in release 1.1's outline of 296 rows by 988 sites, within the
+floorplan check's point of 62%, so the outline, the top's arrangement and
+its die of 374.328 x 233.820 um (87,525.4 um2) are release 1.1's, and the
+bump sources of release 1.1 apply. Each stage of both levels takes about 5
+minutes on 4 to 8 threads. The trials below ran in the session build, and
+each one's routed timing is the flow's at SS and FF.
+
+======= ============================================== ========= ========= ========================================
+Trial   Clock tree                                     Setup SS  Hold FF   Finding
+======= ============================================== ========= ========= ========================================
+1       gates at their macros, stock divider gates     +61.2     +10.9     clk_div4 95 ps late: its gate sat by its
+                                                                           enable's logic, and repair drove the
+                                                                           root-to-gate wire with three buffers
+                                                                           (120 ps); memories 32 ps after target
+3       lanes delayed to the memories                  +14.1     -18.5     every tree 20 to 50 ps before the lanes
+                                                                           on extracted metal; 206 bus ends fail
+4       no lane delay, divider gates at the root       +32.4     +4.3      balanced within 30 ps but clk_div4;
+                                                                           hold under the routed margin
+5, 9    as 4, with the routed hold pads                +48.1     +11.8     one pad in the top, 25 in the lane
+6       PBCH gate on a branch of its own               +58.4     +9.7      clk_div4 -15 ps, but the branch had no
+                                                                           buffers and the PBCH pin stood 216 ps
+                                                                           late, padded by 2,700 more hold cells
+======= ============================================== ========= ========= ========================================
+
+Trial 2 stopped early: with the lanes' root delayed, the step that looks up
+the core root found the lanes' delay net and put 40 cells on it to no
+effect. Two more attempts at the PBCH branch (buffers along its path before
+and after the tree) left the branch's root buffer as a sink of the
+clk_div4 tree, clocked from one of its leaves, with the PBCH pin 300 ps
+late or more. The flow therefore keeps trial 5's tree, whose clk_div4
+stands about 31 ps after the lanes' mean because of the PBCH clock pin at
+the east end of the band (section 7).
+
+5 Sign-off
+==========
+
+Both levels of the session build were signed off with their release 2.0
+configurations, each run whole (``signoff run -D build=build/r20
+signoff/rgm_lane-r20.toml`` and ``... rgm_top-r20.toml``), and then once
+more from a clean clone (section 6). The lane's run failed one check and
+the top's one more that follows from it::
+
+    rgm_lane-r20: 26 passed; failed: mutants, record
+        fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent, 1 set aside)
+    rgm_top-r20: 28 passed; failed: levels, record
+        fail rgm_lane: build/r20/signoff/rgm_lane_full/report.json says FAIL
+
+The record check fails in any run without ``--record`` until
+runs/signoff.csv holds the configuration's rows. The top's mutants pass
+(the survivors there are a clock mux input, a lane's configuration enable,
+a lane's PRB counter bit and two C-plane conditions).
+
+The lane's six survivors were each looked at:
+
+========= ================================================= =========================================
+Mutant    Change                                            Why no bench run sees it
+========= ================================================= =========================================
+16        ``cfg_load`` stuck at 1 in the configuration      the gate passes every edge, and the port
+          gate's enable                                     registers reload the value that the bus
+                                                            holds for a whole clk_div2 period
+31        ``bank_ce[1]`` stuck at 1                         bank 1 reads at every edge, and no read is
+                                                            taken but those that the lane asked for
+6         reset of the SSB tone queue inverted              the queue is flushed within six bins, and
+                                                            bins 0 to 409 are forced to zero
+8, 13     ``desc_next_full`` inverted, and its set          every PRB's descriptor arrives 53 cycles
+          condition inverted                                ahead of it (datasheet 10.2), so the flag
+                                                            is 0 wherever it is read
+21        an address bit of the second-tone read of         only a PRB completed while being read
+          ``tone_ok``                                       would differ, and beats are taken in one
+                                                            fixed phase
+========= ================================================= =========================================
+
+``make sim-lane-gates`` fails on mutant 16 (``LANE GATES FAIL u_cfg_gate:
+400480 held open``), and ``make sim-clock-gates`` on mutant 31 (every run,
+``g_grid[0].u_bank1 access: ... unrequested``), while the plain bench
+passes both. As extra benches of the lane's sign-off they did not build in
+the command's mutant runs, which take the RTL flattened (``Can't find
+definition of 'phase_now' in dotted variable/method:
+'bench.dut.u_lane0.phase_now'``), so they count nowhere in the command, and
+an extra bench would not count at a release either. No case that the
+model can generate reaches mutants 6, 8, 13 and 21 through the top's ports
+(a late beat 0 either completes a PRB by its first read or drops it, in
+scratch runs of both builds). signoff/pending lists the lane's mutants and
+the top's levels check, and release 2.0 is not signed off.
+
+The sign-off figures of both levels against release 1.3's run of record
+are below.
+
+========================================= ============== ==============
+Figure                                    Release 1.3    Release 2.0
+========================================= ============== ==============
+Top, workload power at TT (mW)            237.530        148.102
+Lane, workload power at TT (mW)           6.671          5.463
+Top, leakage at TT (mW, macros included)  3.629          3.636
+Top, clock power (mW, own cells)          2.672          1.803
+Top, macro power (mW, estimate)           230.431        141.432
+Top, setup at SS, TT, FF (ps)             +51.0, +160.9, +52.5, +149.6,
+                                          +209.7         +201.0
+Top, hold at SS, TT, FF (ps)              +35.1, +21.6,  +35.5, +26.3,
+                                          +12.8          +13.2
+Lane, setup at SS (ps)                    +32.8          +23.5
+Lane, hold at SS, TT, FF (ps)             +24.0, +14.6,  +26.6, +17.1,
+                                          +7.7           +9.8
+Top, static IR drop (%)                   1.49           0.92
+Lane, static IR drop (%)                  0.45           0.31
+Top cell area (um2)                       3,447.5        3,663.1
+Lane cell area (um2)                      2,888.9        2,902.7
+Top cells synthesized, placed             12,265, 26,490 12,217, 26,512
+Lane cells synthesized, placed            13,815, 16,502 13,757, 16,554
+Top wire length (um)                      488,490        483,186
+========================================= ============== ==============
