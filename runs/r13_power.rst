@@ -329,13 +329,11 @@ The ECO keeps 51.0 ps of setup at SS against 67.2 ps in release 1.2,
 because the plan sized the bus buffers down to a 50 ps guard, and the
 uncertainty and derates of the specification stay in the constraints.
 
-The ends of the removed pads were timed again on the routed top in single
-corner sessions of the flow's timer with the flow's extraction (scratch
-scripts, not part of the project). In ``func`` the lane bus pins keep
-+15.8 ps at FF, +47.6 ps at TT and +96.6 ps at SS, and the top flops'
-D inputs +8.3, +17.0 and +30.3 ps, the worst at ``u_regs.aw_addr[4]``,
-below the flow's routed hold margin of 10 ps. In ``shift`` their hold
-checks lie one clk_scan period back, about 10 ns.
+The hold of the removed pads' ends after the ECO is judged by the sign-off
+run above: +12.8 ps at worst over both modes and all corners. Figures for
+those ends alone, which this record gave earlier from timer sessions that
+are not part of the project, were removed. The plan's prediction for them
+stands in section 4, from ``make eco13-plan``.
 
 The lane was not changed, and its figures and rows equal release 1.2's.
 
