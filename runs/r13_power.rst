@@ -90,8 +90,10 @@ Group                             Asked for by                           Recover
 ================================= ====================================== ========================================= ============
 Lanes                             the lane partition, eight copies       nothing without the lane's own ECO        0
                                                                          (section 3)
-SRAMs                             grid, descriptor and PBCH storage      nothing: their clock and access rate      0
-                                                                         come from the RTL
+SRAMs                             grid, descriptor and PBCH storage      nothing by an ECO: the views charge the   0
+                                                                         clock pins (93.2 mW) at every edge,
+                                                                         whatever ``ce_in`` is, so only gating
+                                                                         in the RTL recovers them (release 2.0)
 Top clock tree                    skew and insertion targets             nothing: the tree stays as built, since   0
                                                                          a smaller leaf buffer moves insertion
                                                                          and skew, which only a new tree settles
