@@ -1322,3 +1322,12 @@ is proved against the release 2.0 RTL. The own checks run on both levels
 as for release 1.1, with release 1.3's shift-mode exception (E31) in the
 top's shift constraints from the start. The lane has no shift-mode hold
 stage, so it needs no such exception.
+
+A gate held open, or a gated register's enable stuck, reloads a value that
+its input still holds, so a zero-delay bench that reads only the block's
+ports cannot see it. Release 2.0's own checks count, inside the RTL, each
+memory clock pin's edges against its accesses and its lane's requests, and
+each lane gate's edges against its group's load condition of release 1.3,
+and the equivalence tool compares the gated lane with release 1.2's lane
+RTL. The sign-off command's mutant runs take the RTL flattened, so those
+counts cannot stand in its mutants check.

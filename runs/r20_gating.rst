@@ -253,3 +253,40 @@ Top cells synthesized, placed             12,265, 26,490 12,217, 26,512
 Lane cells synthesized, placed            13,815, 16,502 13,757, 16,554
 Top wire length (um)                      488,490        483,186
 ========================================= ============== ==============
+
+6 Clean run
+===========
+
+``make TOP_RELEASE=2.0 signoff SIGNOFF_ARGS=--record`` ran on a clean clone
+of commit dd87a0c beside the locked limits, with an empty build folder, so
+that both levels were synthesized and laid out again from the committed
+files and signed off. Its routed DEFs of both levels equal the session
+build's, so its figures are those of section 5.
+
+7 Clocks and power by group
+===========================
+
+Every tree of the top but clk_div4's stands within 17 ps of the lanes' mean
+register arrival at SS on the routed top (balance report of the routing
+stage). clk_div4 stands 31 ps after it, because the tree builder balances
+its 171 registers to the PBCH memory's clock pin at the east end of the
+band and routes their branch out to it and back. The divider gate now
+stands at the root, no first-pass delay cell stays at the divider root,
+and the tree builder's branch is the one cause left. The grid banks' clock
+pins, behind their gates, stand from 18 ps before to 17 ps after the lanes'
+mean.
+
+8 Not checked
+=============
+
+* The macros' figures rest on typical-only views that charge a clock pin at
+  every edge; a compiled macro's idle edges draw less, so the memories'
+  saving is an estimate and an upper bound.
+* The timing of ``scan_en``'s own transition at the gates' test enables,
+  and the fault coverage of the gated flops, are not checked (design
+  review G12 and G13).
+* No bench drives a lane's pins off the datasheet's schedule, so mutants
+  6, 8, 13 and 21 of the lane's draw stay unreached; ``signoff run
+  --release`` was not run on release 2.0, whose lane is open.
+* The equivalence of release 2.0's top with release 1.2's RTL cannot be
+  shown by the equivalence tool (section 3).
