@@ -261,7 +261,55 @@ Top wire length (um)                      488,490        483,186
 of commit dd87a0c beside the locked limits, with an empty build folder, so
 that both levels were synthesized and laid out again from the committed
 files and signed off. Its routed DEFs of both levels equal the session
-build's, so its figures are those of section 5.
+build's, so its figures are those of section 5. It took 76 minutes and
+ended with exit status 2, and runs/signoff.csv holds the rows that its
+``--record`` wrote::
+
+    rgm_lane: SIGNOFF OPEN rgm_lane-r20: 26 passed; open: mutants
+    rgm_top:  SIGNOFF OPEN rgm_top-r20: 28 passed; open: levels
+
+Every own check passed (the exception's proof on 4,373 pins, the shift run
+with the bus toggling, skew and insertion, SLVT, scan shift, four-state run,
+floorplans, the lane's flat timing) except one: ``checks-timing-top`` FAILS,
+with a flat setup slack at SS of -47.8 ps on clk_core and 304 failing ends.
+A later build of the same commit's files on a new machine (``make
+TOP_RELEASE=2.0 signoff`` in the working tree at 769fdf0, 33 minutes) gave
+the same verdicts, the same figures as the rows to their last digit, and
+the same flat miss.
+
+Every one of the 304 failing ends is a register of a lane's SSB
+multiplier (``u_ssb_mult.part``); no top register fails. The worst path,
+``u_lane6/u_weights.weight[19]`` to ``u_lane6/u_ssb_mult.part[3][0][12]``,
+was read in both sessions with the same netlist and SPEF:
+
+==================================== ============== ==============
+Path part                            Lane's session Top's session
+==================================== ============== ==============
+Launch clock at the register         146.8 ps       413.4 ps
+Data path, 20 cells                  689.8 ps       789.2 ps
+Reconvergence pessimism removed      5.8 ps         49.4 ps
+Slack                                +51.6 ps       -47.8 ps
+==================================== ============== ==============
+
+Wires, loads and input slews are equal to a tenth of a picosecond. The
+carry-save cells (FAx1, MAJx2) are slower in the top's session by 8 to
+12 ps each, because the timer's delay calculation adds a term for inputs
+that switch together (``report_dcalc`` on ``_18269_``, A to Y: 28.5 ps from
+the table in both sessions, plus 8.9 ps in the top's). The timer adds it
+where the arrival windows of two inputs overlap, and the windows grow with
+the derated clock insertion, which is 413 ps in the top and 147 ps in the
+lane's own session, so the lane's layout and its own sign-off never see
+the term. Release 1.3's top, built again on the same machine with the same
+timer (``make TOP_RELEASE=1.3 handoff`` and ``checks-timing-top``), passes
+with +26.3 ps, so the term is not new to this timer; release 2.0's lane
+layout leaves its multiplier's paths closer to the limit.
+
+The cause is in the lane's layout, which is timed with a clock insertion
+far below the one it has in the top. The fix is to time the lane's layout
+stages with the top's insertion on its clock, so that placement and the
+repair stages see the same windows, and to lay out both levels again.
+That was not done: it is listed as a miss in the README (section 4), and
+it is one more reason that release 2.0 is not signed off.
 
 7 Clocks and power by group
 ===========================
