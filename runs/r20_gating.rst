@@ -227,6 +227,20 @@ model can generate reaches mutants 6, 8, 13 and 21 through the top's ports
 scratch runs of both builds). signoff/pending lists the lane's mutants and
 the top's levels check, and release 2.0 is not signed off.
 
+The lane's pending row first read this as a fault of the sign-off
+command. It is not one: the bench rules forbid a bench to reach inside
+the design, and mutant 31 changes the lane's own ``gb1_ce`` output at
+every idle edge, which a bench of the lane's pins would compare ("an
+output counts in every cycle"). The lane's bench is the top's, which sees
+the lane only through the top's ports. A bench that drives the lane's own
+pins, on and off the datasheet's schedule, and compares every output at
+every edge with release 1.2's lane RTL (which ``make eq-lane-r12`` proves
+equal to release 2.0's) would answer mutant 31 and could reach 6, 8, 13
+and 21; mutant 16 reloads the pin registers only in the cycle after which
+the write strobe is off, so it may change no output at all, and the
+command's proof of that did not finish. That bench is not written, and
+signoff/pending now says so.
+
 The sign-off figures of both levels against release 1.3's run of record
 are below.
 
