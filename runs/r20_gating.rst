@@ -291,6 +291,11 @@ TOP_RELEASE=2.0 signoff`` in the working tree at 769fdf0, 33 minutes) gave
 the same verdicts, the same figures as the rows to their last digit, and
 the same flat miss.
 
+``make TOP_RELEASE=2.0 handoff-check`` on that build read back every
+hand-off view of both levels and passed (views at SS, TT and FF, timing of
+both modes at SS and FF: 14 of 14). ``signoff run --release`` was not run,
+because the lane is open.
+
 Every one of the 304 failing ends is a register of a lane's SSB
 multiplier (``u_ssb_mult.part``); no top register fails. The worst path,
 ``u_lane6/u_weights.weight[19]`` to ``u_lane6/u_ssb_mult.part[3][0][12]``,
