@@ -315,20 +315,22 @@ carry-save cells (FAx1, MAJx2) are slower in the top's session by 8 to
 12 ps each, because the timer's delay calculation adds a term for inputs
 that switch together (``report_dcalc`` on ``_18269_``, A to Y: 28.5 ps from
 the table in both sessions, plus 8.9 ps in the top's). The timer adds it
-where the arrival windows of two inputs overlap, and the windows grow with
-the derated clock insertion, which is 413 ps in the top and 147 ps in the
-lane's own session, so the lane's layout and its own sign-off never see
-the term. Release 1.3's top, built again on the same machine with the same
-timer (``make TOP_RELEASE=1.3 handoff`` and ``checks-timing-top``), passes
-with +26.3 ps, so the term is not new to this timer; release 2.0's lane
-layout leaves its multiplier's paths closer to the limit.
+where it finds that two inputs may switch together, which it does in the
+top's session and not in the lane's. A likely reason is the width of the
+arrival windows, which grow with the derated clock insertion (413 ps in
+the top, 147 ps in the lane's session), but that was not confirmed. Release 1.3's top, built again on the same machine with the same
+timer (``make TOP_RELEASE=1.3 handoff``, then ``checks-timing-top`` with
+the ECO top's netlist, SPEF and constraints as ``release-checks`` passes
+them), passes with +26.3 ps, although its lane's own session gives its
+worst multiplier path +32.3 ps. The top's session therefore costs release
+1.3's lanes at most 6 ps and release 2.0's about 100, and why was not
+found: the two tops' clock insertion at the lanes and the
+arrival windows at the multiplier's cells were not compared.
 
-The cause is in the lane's layout, which is timed with a clock insertion
-far below the one it has in the top. The fix is to time the lane's layout
-stages with the top's insertion on its clock, so that placement and the
-repair stages see the same windows, and to lay out both levels again.
-That was not done: it is listed as a miss in the README (section 4), and
-it is one more reason that release 2.0 is not signed off.
+The lane's layout and its own sign-off time it with a 147 ps insertion, so
+neither sees the term. No fix was made. It is listed as a miss in the
+README (section 4), and it is one more reason that release 2.0 is not
+signed off.
 
 7 Clocks and power by group
 ===========================
