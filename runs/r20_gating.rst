@@ -316,19 +316,19 @@ carry-save cells (FAx1, MAJx2) are slower in the top's session by 8 to
 that switch together (``report_dcalc`` on ``_18269_``, A to Y: 28.5 ps from
 the table in both sessions, plus 8.9 ps in the top's). The timer adds it
 where it finds that two inputs may switch together, which it does in the
-top's session and not in the lane's. A likely reason is the width of the
-arrival windows, which grow with the derated clock insertion (413 ps in
-the top, 147 ps in the lane's session), but that was not confirmed. Release 1.3's top, built again on the same machine with the same
-timer (``make TOP_RELEASE=1.3 handoff``, then ``checks-timing-top`` with
-the ECO top's netlist, SPEF and constraints as ``release-checks`` passes
-them), passes with +26.3 ps, although its lane's own session gives its
-worst multiplier path +32.3 ps. The top's session therefore costs release
-1.3's lanes at most 6 ps and release 2.0's about 100, and why was not
-found: the two tops' clock insertion at the lanes and the
-arrival windows at the multiplier's cells were not compared.
+top's session and not in the lane's.
 
-The lane's layout and its own sign-off time it with a 147 ps insertion, so
-neither sees the term. No fix was made. It is listed as a miss in the
+Release 1.3's top, built again on the same machine with the same timer (``make TOP_RELEASE=1.3 handoff``, then ``checks-timing-top`` with
+the ECO top's netlist, SPEF and constraints as ``release-checks`` passes
+them), passes with +26.3 ps. Its worst multiplier path
+(``u_lane6/u_weights.weight[3]`` to ``u_ssb_mult.part[1][0][15]``) has
++32.3 ps in both the lane's session and the top's, with no term added and
+a clock insertion of 387 ps at the launching register, close to release
+2.0's 413 ps. The insertion is therefore not what makes the timer add the
+term to release 2.0's lanes, and the cause was not found.
+
+The lane's layout and its own sign-off do not see the term, so neither
+could repair these paths for it. No fix was made. It is listed as a miss in the
 README (section 4), and it is one more reason that release 2.0 is not
 signed off.
 
