@@ -12,15 +12,22 @@ R20_FUNCTION  = signoff run -D build=$(BUILD)
 # release 2.0's patches in name order, then its own files. Both design
 # descriptions name the copy's files from the project's root. The rest of
 # the build reads the copy's files through SRC.
+# The lane's bench runs release 1.2's lane beside u_lane0, and a second pair
+# whose descriptors come this many cycles late
+R20_LATE_CYCLES      := 100
+R20_LANE_BENCH_FLAGS ?=
+
 ifeq ($(TOP_RELEASE),2.0)
 $(R20_SRC)/designs/rgm_top.json: $(ECO13_SRC)/designs/rgm_top.json $(R20_PATCHES) $(R20_FILES) \
-                                 eco/rgm_top.json.in eco/r20/rgm_lane.json.in
+                                 eco/rgm_top.json.in eco/r20/rgm_lane.json.in scripts/lane_reference.py
 	@rm -rf $(R20_SRC) && mkdir -p $(R20_SRC)
 	@cp -r $(ECO13_SRC)/. $(R20_SRC)/
 	@for patch in $(R20_PATCHES); do \
 	    patch -s -p1 -d $(R20_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	@if [ -d eco/r20/tb ] || [ -d eco/r20/tests ]; then cp -r $(wildcard eco/r20/tb eco/r20/tests) $(R20_SRC)/; fi
+	@$(PYTHON) scripts/lane_reference.py --top $(R20_SRC)/rtl/rgm_top.sv --lane $(ECO_SRC)/rtl \
+	    --out $(R20_SRC)/tb --late-cycles $(R20_LATE_CYCLES) $(R20_LANE_BENCH_FLAGS)
 	@sed -e 's|@SRC@|$(R20_SRC)|g' eco/r20/rgm_lane.json.in > $(R20_SRC)/designs/rgm_lane.json
 	@sed -e 's|@SRC@|$(R20_SRC)|g' eco/rgm_top.json.in > $@
 	@echo "Release 2.0 sources in $(R20_SRC)"

@@ -37,7 +37,14 @@
       "@SRC@/rtl/rgm_seq.sv",
       "@SRC@/rtl/rgm_ssb.sv",
       "@SRC@/rtl/rgm_regs.sv",
-      "@SRC@/rtl/rgm_top.sv",
+      "@SRC@/tb/rgm_clock_gate_r12.sv",
+      "@SRC@/tb/rgm_lane_capture_r12.sv",
+      "@SRC@/tb/rgm_lane_reorder_r12.sv",
+      "@SRC@/tb/rgm_lane_weights_r12.sv",
+      "@SRC@/tb/rgm_lane_ssb_mult_r12.sv",
+      "@SRC@/tb/rgm_lane_merge_r12.sv",
+      "@SRC@/tb/rgm_lane_r12.sv",
+      "@SRC@/tb/rgm_top_lane_bench.sv",
       "@SRC@/tb/rgm_tb_pkg.sv",
       "@SRC@/tb/rgm_tb_axil.sv",
       "@SRC@/tb/rgm_tb_beamformer.sv",
