@@ -105,7 +105,7 @@ def compare_lines(label, ports, design, reference, inverted):
     def check(pin, condition):
         left = design(pin)
         right = reference(pin)
-        if pin in inverted:
+        if pin in inverted or f"{label}.{pin}" in inverted:
             right = f"~{right}"
         test = f"{left} !== {right}"
         if condition:
@@ -294,7 +294,8 @@ def main():
     parser.add_argument("--late-cycles", type=int, default=0,
                         help="delay of the late pair's descriptors, 0 for no late pair")
     parser.add_argument("--invert", action="append", default=[], metavar="PIN",
-                        help="compare against the inverted reference pin, to see the compare fail")
+                        help="compare against the inverted reference pin (PIN, u_lane0.PIN or late.PIN), "
+                             "to see the compare fail")
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
