@@ -238,8 +238,24 @@ every edge with release 1.2's lane RTL (which ``make eq-lane-r12`` proves
 equal to release 2.0's) would answer mutant 31 and could reach 6, 8, 13
 and 21; mutant 16 reloads the pin registers only in the cycle after which
 the write strobe is off, so it may change no output at all, and the
-command's proof of that did not finish. That bench is not written, and
-signoff/pending now says so.
+command's proof of that did not finish.
+
+That bench is now the lane's (scripts/lane_reference.py, run by the
+release's source step). Its copy of the top runs release 1.2's lane,
+renamed, on lane 0's inputs and read data, and compares the two lanes'
+pins at every core edge from eight cycles after reset (controls always,
+address when the bank is enabled, write data on writes, IFFT data when
+valid). A second lane and its reference see the descriptors 100 cycles
+late. ``signoff run signoff/rgm_lane-r20.toml --only
+design,bench,coverage,mutants`` gave bench PASS (4 runs, 16 s), coverage
+99.2% of lines and 98.7% of branches, and mutants 25 of 30 (mutant 31
+caught) and 15 of 20 in control logic; ``--only gatesim`` passed on both
+netlists (8 of 8). With the reference's ``gb1_ce`` inverted
+(``R20_LANE_BENCH_FLAGS='--invert gb1_ce'``) every run failed at its first
+compared edge. The late pair does not reach mutants 8 and 13, because with
+one descriptor a PRB each PRB still finds its slot full, and 6, 16 and 21
+survive as before, so the lane stays open at 25 of 30. These runs were
+made on a side build of this bench's commit, not in a whole sign-off.
 
 The sign-off figures of both levels against release 1.3's run of record
 are below.
