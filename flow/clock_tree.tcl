@@ -28,6 +28,7 @@ detailed_placement
 # ------------------------------------------------------------ port budgets
 # From here on the SDC's port delays count from the tree's mean arrival
 read_constraints {estimate_parasitics -placement}
+derate_copies
 corner_summary 7_cts_tree
 
 # ------------------------------------------------------------ repair

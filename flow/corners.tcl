@@ -50,6 +50,52 @@ proc read_constraints {parasitics} {
     {*}$parasitics
 }
 
+# ------------------------------------------------------------ copied inputs
+# Registers that hold copies of one signal switch together, and so do the
+# gates that they feed. The timer slows such gates only where it can see
+# that the copies share a source, so a level whose ports are driven so from
+# above names those registers (copy_registers) and a late derate
+# (copy_derate), and repair meets its paths with the gates so derated.
+proc copy_cone {patterns} {
+    set cells {}
+    set seen [dict create]
+    set queue {}
+    foreach register [get_cells $patterns] {
+        lappend queue {*}[get_pins -of_objects $register -filter "direction == output"]
+    }
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -quiet -of_objects $load]
+            if {$cell eq "" || [dict exists $seen [get_full_name $cell]]} {
+                continue
+            }
+            dict set seen [get_full_name $cell] 1
+            if {[llength [get_pins -of_objects $cell -filter is_register_clock]] > 0
+                || [get_property $cell is_macro]} {
+                continue
+            }
+            lappend cells $cell
+            lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+    }
+    return $cells
+}
+
+proc derate_copies {} {
+    global copy_registers copy_derate
+    if {![info exists copy_registers]} {
+        return
+    }
+    set cells [copy_cone $copy_registers]
+    set_timing_derate -late -cell_delay $copy_derate $cells
+    puts "Copied inputs: [llength $cells] gates derated to $copy_derate late"
+}
+
 # Routed metal is extracted and handed to the timer through a SPEF file
 proc routed_parasitics {spef} {
     global platform

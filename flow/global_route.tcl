@@ -11,6 +11,7 @@ file mkdir $results/reports
 pin_access
 global_route -verbose
 read_constraints {estimate_parasitics -global_routing}
+derate_copies
 corner_summary 8_groute_first
 
 # ------------------------------------------------------------ repair
@@ -26,5 +27,6 @@ global_route -congestion_report_file $results/reports/8_groute_congestion.rpt -v
 
 # ------------------------------------------------------------ views
 read_constraints {estimate_parasitics -global_routing}
+derate_copies
 stage_reports 8_groute
 save_stage 8_groute
