@@ -32,6 +32,11 @@ IGNORED = {"scan_out"}
 # as delaying it too would move the whole symbol and keep the lead
 LATE_PINS = ("desc_valid", "desc_data")
 
+# The drop pair's descriptors come one cycle late, so that their lead to the
+# PRB is odd where lane 0's is even. A full flag that toggles while it holds
+# then reads wrong at every PRB instead of at none.
+DROP_CYCLES = 1
+
 
 def banner(name, description, source):
     return "\n".join([
@@ -131,7 +136,7 @@ def compare_lines(label, ports, design, reference, inverted):
     return lines
 
 
-def bench_block(ports, connections, late_cycles, inverted):
+def bench_block(ports, connections, late_cycles, drop_every, inverted):
     missing = [name for _, _, name in ports if name not in connections]
     if missing:
         sys.exit(f"lane_reference.py: u_lane0 leaves {', '.join(missing)} open")
@@ -195,6 +200,11 @@ def bench_block(ports, connections, late_cycles, inverted):
         compare += compare_lines("late", ports, lambda pin: f"late_{pin}",
                                  lambda pin: f"late_reference_{pin}", inverted)
 
+    if drop_every:
+        block.extend(drop_pair(ports, connections, drop_every, declare, hookup))
+        compare += compare_lines("drop", ports, lambda pin: f"drop_{pin}",
+                                 lambda pin: f"drop_reference_{pin}", inverted)
+
     # Compare at every core edge
     block.extend([
         "  // Compare",
@@ -206,6 +216,67 @@ def bench_block(ports, connections, late_cycles, inverted):
     return block
 
 
+def delay_line(prefix, pins, cycles, clock, reset, widths, sources):
+    block = []
+    for pin in pins:
+        width = widths[pin]
+        block.append(f"  logic {width + ' ' if width else ''}{prefix}_{pin} [{cycles}];")
+    block.extend([
+        "",
+        f"  always @(posedge {clock}) begin",
+        f"    if (!{reset}) begin",
+    ])
+    for pin in pins:
+        block.append(f"      {prefix}_{pin} <= '{{default: '0}};")
+    block.extend(["    end else begin"])
+    for pin in pins:
+        block.append(f"      {prefix}_{pin}[0] <= {sources[pin]};")
+        if cycles > 1:
+            block.append(f"      for (int stage = 1; stage < {cycles}; stage++) "
+                         f"{prefix}_{pin}[stage] <= {prefix}_{pin}[stage - 1];")
+    block.extend(["    end", "  end", ""])
+    return block
+
+
+def lane_pair(label, ports, connections, inputs, declare, hookup):
+    clock = connections["clk_core"]
+
+    def lane_input(name):
+        if re.match(r"gb\d_rd$", name):
+            return f"{label}_{name}"
+        return inputs.get(name, connections[name])
+
+    # Lane under test
+    block = []
+    declare(label)
+    for direction, width, name in ports:
+        if direction == "input" and re.match(r"gb\d_rd$", name):
+            block.append(f"  logic {width} {label}_{name};")
+    block.append("")
+    block.extend(instance("rgm_lane", f"u_lane_{label}", hookup(label, lane_input)))
+    block.append("")
+
+    # Grid banks
+    for bank in range(3):
+        block.extend(instance("rgm_sram_grid", f"u_{label}_bank{bank}", [
+            ("clk", clock),
+            ("scan_en", connections["scan_en"]),
+            ("ce", f"{label}_gb{bank}_ce"),
+            ("we", f"{label}_gb{bank}_we"),
+            ("addr", f"{label}_gb{bank}_addr"),
+            ("wd", f"{label}_gb{bank}_wd"),
+            ("rd", f"{label}_gb{bank}_rd"),
+        ]))
+        block.append("")
+
+    # Reference
+    declare(f"{label}_reference")
+    block.extend(instance("rgm_lane" + SUFFIX, f"u_lane_{label}_reference",
+                          hookup(f"{label}_reference", lane_input)))
+    block.append("")
+    return block
+
+
 def late_pair(ports, connections, cycles, declare, hookup):
     clock = connections["clk_core"]
     reset = connections["rst_n"]
@@ -214,73 +285,68 @@ def late_pair(ports, connections, cycles, declare, hookup):
         f"  // Late pair: descriptors {cycles} cycles after lane 0's, past the",
         "  // datasheet's lead, so PRBs start before their descriptor has come.",
     ]
+    block.extend(delay_line("late", LATE_PINS, cycles, clock, reset, widths, connections))
+    inputs = {pin: f"late_{pin}[{cycles - 1}]" for pin in LATE_PINS}
+    block.extend(lane_pair("late", ports, connections, inputs, declare, hookup))
+    return block
 
-    # Delay line
-    for pin in LATE_PINS:
-        width = widths[pin]
-        block.append(f"  logic {width + ' ' if width else ''}late_{pin} [{cycles}];")
+
+def ordinal(number):
+    suffix = "th" if 10 <= number % 100 <= 20 else {1: "st", 2: "nd", 3: "rd"}.get(number % 10, "th")
+    return f"{number}{suffix}"
+
+
+def drop_pair(ports, connections, every, declare, hookup):
+    clock = connections["clk_core"]
+    reset = connections["rst_n"]
+    widths = {name: width for _, width, name in ports}
+    block = [
+        f"  // Drop pair: every {ordinal(every)} descriptor of a symbol never comes, so its",
+        "  // PRB starts on an empty slot that still holds the previous one.",
+    ]
+
+    # Descriptor count in the symbol
     block.extend([
+        "  logic [8:0] drop_count;",
+        "  logic       drop_now;",
         "",
         f"  always @(posedge {clock}) begin",
-        f"    if (!{reset}) begin",
+        f"    if (!{reset} || {connections['desc_start']}) begin",
+        "      drop_count <= 9'd0;",
+        f"    end else if ({connections['desc_valid']}) begin",
+        f"      drop_count <= (drop_count == 9'd{every - 1}) ? 9'd0 : drop_count + 9'd1;",
+        "    end",
+        "  end",
+        "",
+        f"  assign drop_now = drop_count == 9'd{every - 1};",
+        "",
     ])
-    for pin in LATE_PINS:
-        block.append(f"      late_{pin} <= '{{default: '0}};")
-    block.extend(["    end else begin"])
-    for pin in LATE_PINS:
-        block.append(f"      late_{pin}[0] <= {connections[pin]};")
-        block.append(f"      for (int stage = 1; stage < {cycles}; stage++) late_{pin}[stage] <= late_{pin}[stage - 1];")
-    block.extend(["    end", "  end", ""])
 
-    def late_input(name):
-        if name in LATE_PINS:
-            return f"late_{name}[{cycles - 1}]"
-        if re.match(r"gb\d_rd$", name):
-            return f"late_{name}"
-        return connections[name]
-
-    def reference_input(name):
-        if re.match(r"gb\d_rd$", name):
-            return f"late_{name}"
-        return late_input(name)
-
-    # Late lane under test
-    declare("late")
-    for direction, width, name in ports:
-        if direction == "input" and re.match(r"gb\d_rd$", name):
-            block.append(f"  logic {width} late_{name};")
-    block.append("")
-    block.extend(instance("rgm_lane", "u_lane_late", hookup("late", late_input)))
-    block.append("")
-
-    # Late lane's grid banks
-    for bank in range(3):
-        block.extend(instance("rgm_sram_grid", f"u_late_bank{bank}", [
-            ("clk", clock),
-            ("scan_en", connections["scan_en"]),
-            ("ce", f"late_gb{bank}_ce"),
-            ("we", f"late_gb{bank}_we"),
-            ("addr", f"late_gb{bank}_addr"),
-            ("wd", f"late_gb{bank}_wd"),
-            ("rd", f"late_gb{bank}_rd"),
-        ]))
-        block.append("")
-
-    # Late reference
-    declare("late_reference")
-    block.extend(instance("rgm_lane" + SUFFIX, "u_lane_late_reference",
-                          hookup("late_reference", reference_input)))
-    block.append("")
+    # Masked descriptors
+    block.extend([
+        "  // desc_data is inverted while desc_valid is low, against the",
+        "  // datasheet's hold, so that a lane loading it without desc_valid shows.",
+        "  logic        drop_valid;",
+        f"  logic {widths['desc_data']} drop_data;",
+        "",
+        f"  assign drop_valid = {connections['desc_valid']} && !drop_now;",
+        f"  assign drop_data  = drop_valid ? {connections['desc_data']} : ~{connections['desc_data']};",
+        "",
+    ])
+    block.extend(delay_line("drop", LATE_PINS, DROP_CYCLES, clock, reset, widths,
+                            {"desc_valid": "drop_valid", "desc_data": "drop_data"}))
+    inputs = {pin: f"drop_{pin}[{DROP_CYCLES - 1}]" for pin in LATE_PINS}
+    block.extend(lane_pair("drop", ports, connections, inputs, declare, hookup))
     return block
 
 
 # ------------------------------------------------------------ top copy
-def write_top(top_path, out_path, ports, late_cycles, inverted):
+def write_top(top_path, out_path, ports, late_cycles, drop_every, inverted):
     top = top_path.read_text()
     connections = lane0_connections(top)
     body = strip_banner(top)
     end = body.rindex("endmodule")
-    block = bench_block(ports, connections, late_cycles, inverted)
+    block = bench_block(ports, connections, late_cycles, drop_every, inverted)
     text = (banner(out_path.name, "top with the lane bench's reference lane", top_path)
             + body[:end].rstrip("\n") + "\n" + "\n".join(block) + "\nendmodule\n")
     out_path.write_text(text)
@@ -293,14 +359,20 @@ def main():
     parser.add_argument("--out", type=Path, required=True, help="folder for the generated files")
     parser.add_argument("--late-cycles", type=int, default=0,
                         help="delay of the late pair's descriptors, 0 for no late pair")
+    parser.add_argument("--drop-every", type=int, default=0,
+                        help="drop pair: every Nth descriptor of a symbol is dropped, 0 for no drop pair")
     parser.add_argument("--invert", action="append", default=[], metavar="PIN",
-                        help="compare against the inverted reference pin (PIN, u_lane0.PIN or late.PIN), "
-                             "to see the compare fail")
+                        help="compare against the inverted reference pin (PIN, u_lane0.PIN, late.PIN "
+                             "or drop.PIN), to see the compare fail")
     args = parser.parse_args()
+
+    if args.drop_every == 1 or args.drop_every < 0:
+        parser.error("--drop-every takes 0 or at least 2")
 
     args.out.mkdir(parents=True, exist_ok=True)
     ports = rename_lane(args.lane, args.out)
-    write_top(args.top, args.out / "rgm_top_lane_bench.sv", ports, args.late_cycles, set(args.invert))
+    write_top(args.top, args.out / "rgm_top_lane_bench.sv", ports, args.late_cycles, args.drop_every,
+              set(args.invert))
 
 
 if __name__ == "__main__":

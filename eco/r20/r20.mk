@@ -12,14 +12,24 @@ R20_FUNCTION  = signoff run -D build=$(BUILD)
 # release 2.0's patches in name order, then its own files. Both design
 # descriptions name the copy's files from the project's root. The rest of
 # the build reads the copy's files through SRC.
-# The lane's bench runs release 1.2's lane beside u_lane0, and a second pair
-# whose descriptors come this many cycles late
+# The lane's bench runs release 1.2's lane beside u_lane0, a second pair
+# whose descriptors come this many cycles late, and a third that drops one
+# descriptor in this many of each symbol
 R20_LATE_CYCLES      := 100
+R20_DROP_EVERY       := 3
 R20_LANE_BENCH_FLAGS ?=
+R20_LANE_BENCH_ARGS  := --late-cycles $(R20_LATE_CYCLES) --drop-every $(R20_DROP_EVERY) $(R20_LANE_BENCH_FLAGS)
 
 ifeq ($(TOP_RELEASE),2.0)
+# The generator's arguments are kept in a file that changes only with them,
+# so that new arguments write the copy again
+$(BUILD)/lane_bench.args: FORCE
+	@mkdir -p $(@D)
+	@echo '$(R20_LANE_BENCH_ARGS)' | cmp -s - $@ || echo '$(R20_LANE_BENCH_ARGS)' > $@
+
 $(R20_SRC)/designs/rgm_top.json: $(ECO13_SRC)/designs/rgm_top.json $(R20_PATCHES) $(R20_FILES) \
-                                 eco/rgm_top.json.in eco/r20/rgm_lane.json.in scripts/lane_reference.py
+                                 eco/rgm_top.json.in eco/r20/rgm_lane.json.in scripts/lane_reference.py \
+                                 $(BUILD)/lane_bench.args
 	@rm -rf $(R20_SRC) && mkdir -p $(R20_SRC)
 	@cp -r $(ECO13_SRC)/. $(R20_SRC)/
 	@for patch in $(R20_PATCHES); do \
@@ -27,7 +37,7 @@ $(R20_SRC)/designs/rgm_top.json: $(ECO13_SRC)/designs/rgm_top.json $(R20_PATCHES
 	done
 	@if [ -d eco/r20/tb ] || [ -d eco/r20/tests ]; then cp -r $(wildcard eco/r20/tb eco/r20/tests) $(R20_SRC)/; fi
 	@$(PYTHON) scripts/lane_reference.py --top $(R20_SRC)/rtl/rgm_top.sv --lane $(ECO_SRC)/rtl \
-	    --out $(R20_SRC)/tb --late-cycles $(R20_LATE_CYCLES) $(R20_LANE_BENCH_FLAGS)
+	    --out $(R20_SRC)/tb $(R20_LANE_BENCH_ARGS)
 	@sed -e 's|@SRC@|$(R20_SRC)|g' eco/r20/rgm_lane.json.in > $(R20_SRC)/designs/rgm_lane.json
 	@sed -e 's|@SRC@|$(R20_SRC)|g' eco/rgm_top.json.in > $@
 	@echo "Release 2.0 sources in $(R20_SRC)"
