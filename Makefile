@@ -2,10 +2,10 @@
 # Makefile: builds, checks and hand-off views of Olney-RGM
 # ============================================================================
 
-# TOP_RELEASE=2.0 lays both levels out again from release 2.0's patched copy
+# Release 2.0, the default, lays both levels out again from its patched copy
 # of the sources (eco/r20/), in a folder of its own, with the scripts of the
 # release 1.1 outline. Releases 1.1 to 1.3 share the FLOORPLAN 1.1 folder.
-TOP_RELEASE ?= 1.3
+TOP_RELEASE ?= 2.0
 ifeq ($(TOP_RELEASE),2.0)
 override FLOORPLAN := 1.1
 BUILD   ?= build/r20

@@ -163,3 +163,17 @@ r20-predict: $(R20_DUTY_DIR)/duty.log
 	    $(foreach corner,$(POWER_CORNERS),--lane-corner $(corner)=$(POWER_DIR)/rgm_lane_$(corner)_0.tsv) \
 	    --top-report $(POWER_RUN_TOP)/report.json --lane-report $(POWER_RUN_LANE)/report.json \
 	    --out $(POWER_DIR)/r20_prediction.txt
+
+# ------------------------------------------------------------ pictures
+# Release 2.0's routed levels, beside the pictures of release 1.1
+.PHONY: r20-pictures
+r20-pictures: $(IMAGES)/rgm_lane_r20_routed.png $(IMAGES)/rgm_top_r20_routed.png
+
+$(IMAGES)/rgm_lane_r20_routed.png: PICTURE_WIDTH = 300
+$(IMAGES)/rgm_top_r20_routed.png: PICTURE_WIDTH = 640
+$(IMAGES)/rgm_top_r20_routed.png: PICTURE_LEFS = $(LANE_VIEWS)/rgm_lane.lef
+$(IMAGES)/rgm_top_r20_routed.png: export HIDE_LAYERS = M8 M9 V7 V8 V9 Pad
+$(IMAGES)/%_r20_routed.png: $(BUILD)/%/9_route.odb scripts/layout_picture.tcl
+	@mkdir -p $(IMAGES)
+	DEF=$(BUILD)/$*/9_route.def LEFS="$(PICTURE_LEFS)" IMAGE=$@ VIEW=routed WIDTH_PX=$(PICTURE_WIDTH) \
+	    $(PICTURE) scripts/layout_picture.tcl > $(BUILD)/$*/logs/picture_routed.log 2>&1
