@@ -929,25 +929,30 @@ rgm_top   shift  +3,856.3         +11.4
 
 Release 2.0 gates the clocks of the 28 memories and of 17 register groups
 in each lane, with the same pins, budgets and exceptions as release 1.3
-(E31 included). It is not signed off: the lane's sign-off is open on its
-mutants check (README, section 1), so the views of release 1.3 are the ones
-to integrate. The figures below come from the sign-off runs of release
-2.0's session build (Run records, "Release 2.0 clock gating", section 5)
-and change when it is signed off.
+(E31 included). It is signed off and is the default build, so its views
+are the ones to integrate. The figures below come from its run of record
+at commit 00257a0 (Run records, "Release 2.0 clock gating", section 9).
+Each clock arrival is the mean register arrival at the top's port
+registers as the sign-off command's clocks check measures it, and takes
+the place of section 1.3's figures for this release, with the same
+tolerance of ±30 ps.
 
 ============================================ ============== ==============
 Figure                                       Release 1.3    Release 2.0
 ============================================ ============== ==============
-Workload power at TT, whole block            237.530 mW     148.102 mW
-Mean port-register clock arrival, SS:        359.6, 354.5,  384.1, 397.7,
-clk_core, clk_div2, clk_fh                   369.1 ps       390.3 ps
-Same at FF                                   207.4, 203.4,  228.0, 241.5,
-                                             210.6 ps       230.6 ps
+Workload power at TT, whole block            237.530 mW     149.165 mW
+Mean port-register clock arrival, SS:        359.6, 354.5,  384.1, 380.3,
+clk_core, clk_div2, clk_fh                   369.1 ps       385.1 ps
+Same at TT                                   261.3, 256.7,  285.4, 278.1,
+                                             267.1 ps       281.7 ps
+Same at FF                                   207.4, 203.4,  231.6, 223.1,
+                                             210.6 ps       224.4 ps
 New exceptions                               n/a            none
 ============================================ ============== ==============
 
 The memories' figures rest on typical-only views that charge their clock
 pins at every edge, so the memory share of the saving is an estimate. In
-release 2.0 the clk_div4 tree still stands about 30 ps after the lanes'
-mean at SS, because the tree builder balances its registers to the PBCH
-memory's clock pin at the east end of the band.
+release 2.0 the clk_div4 tree stands after the lanes' mean at SS, because
+the tree builder balances its registers to the PBCH memory's clock pin at
+the east end of the band; its latest register lies 431.7 ps after the
+clock pin at SS, within the insertion limit of 714 ps.

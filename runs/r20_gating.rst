@@ -19,14 +19,14 @@ access enable is true, and at each core edge whether a register group's
 load condition (reset included) is true. All 24 grid banks and all eight
 lanes give the same duties.
 
-===================================== ========== ====== ===========
-Memory                                Clock      Duty   Pins
-===================================== ========== ====== ===========
-Grid bank (each of 24)                clk_core   0.1744 ``clk``
+===================================== ========== ====================== ===========
+Memory                                Clock      Duty                   Pins
+===================================== ========== ====================== ===========
+Grid bank (each of 24)                clk_core   0.1744                 ``clk``
 Descriptor file 0, 1, 2, write        clk_fh     0.0040, 0.0023, 0.0024
 Descriptor file 0, 1, 2, read         clk_core   0.0000, 0.0013, 0.0042
-PBCH memory                           clk_div4   0.0106 ``clk``
-===================================== ========== ====== ===========
+PBCH memory                           clk_div4   0.0106                 ``clk``
+===================================== ========== ====================== ===========
 
 The probe lists 48 register groups of a lane and 55 of the top. The lane
 groups that release 2.0 gates, each with 8 flops or more and a duty of 0.5
@@ -173,7 +173,7 @@ and after the tree) left the branch's root buffer as a sink of the
 clk_div4 tree, clocked from one of its leaves, with the PBCH pin 300 ps
 late or more. The flow therefore keeps trial 5's tree, whose clk_div4
 stands about 31 ps after the lanes' mean because of the PBCH clock pin at
-the east end of the band (section 7).
+the east end of the band (section 10).
 
 5 Sign-off
 ==========
@@ -330,26 +330,154 @@ Wires, loads and input slews are equal to a tenth of a picosecond. The
 carry-save cells (FAx1, MAJx2) are slower in the top's session by 8 to
 12 ps each, because the timer's delay calculation adds a term for inputs
 that switch together (``report_dcalc`` on ``_18269_``, A to Y: 28.5 ps from
-the table in both sessions, plus 8.9 ps in the top's). The timer adds it
-where it finds that two inputs may switch together, which it does in the
-top's session and not in the lane's.
+the table in both sessions, plus 8.9 ps in the top's). Release 1.3's top,
+built again with the same timer, passes the same check with +26.3 ps, and
+its worst multiplier path has +32.3 ps in both sessions. Section 7 gives
+the cause and the fix.
 
-Release 1.3's top, built again on the same machine with the same timer (``make TOP_RELEASE=1.3 handoff``, then ``checks-timing-top`` with
-the ECO top's netlist, SPEF and constraints as ``release-checks`` passes
-them), passes with +26.3 ps. Its worst multiplier path
-(``u_lane6/u_weights.weight[3]`` to ``u_ssb_mult.part[1][0][15]``) has
-+32.3 ps in both the lane's session and the top's, with no term added and
-a clock insertion of 387 ps at the launching register, close to release
-2.0's 413 ps. The insertion is therefore not what makes the timer add the
-term to release 2.0's lanes, and the cause was not found.
+7 Copied tone bits
+==================
 
-The lane's layout and its own sign-off do not see the term, so neither
-could repair these paths for it. No fix was made. It is listed as a miss in the
-README (section 4), and it is one more reason that release 2.0 is not
-signed off.
+The top drives the lanes' 32 ``ssb_tone`` pins from 20 nets, because the
+upper bits of each tone are copies of its sign (``rgm_ssb.sv`` writes
+whole positive or negative constants). Release 2.0's SSB tone queue sits
+behind its own clock gate and loads its D inputs straight from those pins,
+where release 1.3 held each register through a multiplexer on its own
+output. With ``scan_en`` held at 0, the queue's registers behind one net
+therefore hold one signal, and the timer slows every gate that two of
+them reach as if both inputs switched together. In the lane's own session
+each pin is a port of its own, so no such gate is found. On silicon the
+copies switch together in both releases, so the top's reading is the one
+to meet. That release 1.3's multiplexers are what keeps the timer from
+adding the term there is the likely reason, and was not tested.
 
-7 Clocks and power by group
-===========================
+Scratch sessions on a rebuild of commit 71bb7c2 showed the cause. The
+lane's gates of the kinds that can take the term were counted in each
+session, and ``_18269_`` was read with ``report_dcalc``:
+
+=============================================== ============= ===========
+Session                                         Gates counted With term
+=============================================== ============= ===========
+Lane alone                                      7,208         475
+Top, lane 6                                     7,208         740
+Top, lane 6, ``scan_en`` not held at 0           n/a           none on ``_18269_``
+Lane alone, ``scan_en`` held at 0 on its pins    n/a           none on ``_18269_``
+=============================================== ============= ===========
+
+On the lane laid out again (below), a wrapper that drives one lane's
+``ssb_tone`` pins from the same 20 nets as the top found the term on 520
+of 4,677 gates, against 474 with each pin a port of its own. Neither the
+clocks (ideal or propagated), the derates, the clock uncertainty nor the
+lanes' parasitics changed whether ``_18269_`` took the term.
+
+The lane's settings of release 2.0 now name the registers that hold the
+copies (``ssb_tone_pin*`` and ``u_ssb_mult.tone_queue*``), and the tree and
+global-route repairs of the lane time the 2,600 to 2,800 gates behind
+them (up to the next registers) with a late cell derate of 1.05 × 1.15 in
+place of 1.05. The factor is the worst path's ratio in the table of
+section 6 (789.2 over 689.8 ps). Routed timing, the hand-off views and
+sign-off keep the constraints' own derates. The derate covers every gate
+behind the copies, while the timer adds the term to about a tenth of
+them, so it costs some area for margin. The figures of the first build
+with it (``make TOP_RELEASE=2.0 signoff`` at commit 1c24fd5) are below.
+
+=========================================== =================== ===================
+Figure                                      Before (dd87a0c)    After (1c24fd5)
+=========================================== =================== ===================
+Flat setup at SS, top (own check)           -47.8 ps, 304 ends  +30.5 ps, none
+Flat setup at SS, lane (own check)          passed              +20.2 ps
+Lane setup at SS (sign-off)                 +23.5 ps            +34.7 ps
+Lane cell area                              2,902.7 um2         2,927.1 um2
+Lane workload power at TT                   5.463 mW            5.587 mW
+Top workload power at TT                    148.102 mW          149.17 mW
+Top setup at SS (sign-off)                  +52.5 ps            +59.6 ps
+=========================================== =================== ===================
+
+8 Lane bench with dropped descriptors
+=====================================
+
+The lane bench gained a third pair (``--drop-every 3`` of
+scripts/lane_reference.py), again a lane and release 1.2's lane RTL fed
+the same inputs and compared at every pin and edge. It never passes every
+third descriptor of a symbol, so that PRB starts on an empty slot while
+the previous descriptor is still held. Its descriptors come one cycle late,
+so their lead to the PRB is odd where lane 0's is even, because a full
+flag inverted at every cycle reads right by chance on an even lead. Its
+``desc_data`` is inverted while ``desc_valid`` is low, against the hold
+that the datasheet gives, so a lane that loads it without ``desc_valid``
+shows. The pair drives the lane off the datasheet's schedule on purpose.
+
+``make TOP_RELEASE=2.0 function-r20-lane`` on a side build of this bench
+gave 27 of 30 mutants caught (90%, against 85%) and 16 of 20 in control
+logic, where the bench without the pair gave 25 and 15. The pair caught
+mutants 8 and 13 and control mutant 90 (the descriptor enable held in
+reset). With the drop reference's ``ifft_data`` inverted
+(``R20_LANE_BENCH_FLAGS='--invert drop.ifft_data'``) every bench run
+failed on the first compared descriptor. The bench's runs took 40 and 41 s
+together on the loaded side build, against the command's budget of 40 s,
+and 21.5 s without the pair; on an idle machine the bench check took 35 s.
+Mutants 6 (the tone queue's reset inverted, flushed before its first read)
+and 16 (the configuration gate held open) are most likely equivalent, but
+the command's proof of each did not finish. Mutant 21 needs a PRB whose
+slot completes while its first RE is read, which only a symbol started off
+the bus phase with beats delayed to land just before the read can give.
+No such pair was run.
+
+9 Run of record
+===============
+
+The run of record of release 2.0 is ``make signoff SIGNOFF_ARGS=--record``
+on a clean clone of commit 00257a0 (the release commit, tag ``v2.0``)
+beside the locked limits, with an empty build folder. It synthesized both
+levels, laid them out to GDS with their views, ran the sign-off command on
+each and then the project's own checks. It took 42 minutes 48 seconds on
+this machine and ended with exit status 0, and it wrote the figures of
+``rgm_lane-r20`` and ``rgm_top-r20`` to runs/signoff.csv::
+
+    rgm_lane: SIGNOFF PASS rgm_lane-r20: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    rgm_top: SIGNOFF PASS rgm_top-r20: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    checks: every check passed
+
+The lane's mutants check caught 27 of 30 and 16 of 20 in control logic,
+with survivors 6, 16 and 21 (section 8). Every own check passed, the
+exception's proof included (``SHIFT DESELECT PASS: 4373 pins``), and ``make
+handoff-check`` on that build then read back every view of both levels and
+passed. The figures below come from this run and its own checks, against
+the clean run of commit dd87a0c (section 6).
+
+=========================================== ================== ==================
+Figure                                      dd87a0c            00257a0 (record)
+=========================================== ================== ==================
+Top, workload power at TT                   148.102 mW         149.165 mW
+Lane, workload power at TT                  5.463 mW           5.587 mW
+Top, setup at SS, TT, FF (ps)               +52.5, +149.6,     +59.6, +155.7,
+                                            +201.0             +203.6
+Top, hold at SS, TT, FF (ps)                +35.5, +26.3,      +30.5, +24.9,
+                                            +13.2              +13.3
+Lane, setup at SS (ps)                      +23.5              +34.7
+Lane, hold at SS, TT, FF (ps)               +26.6, +17.1, +9.8 +28.0, +14.7, +9.1
+Top, static IR drop, VDD and VSS            0.92%, n/a         0.96%, 0.85%
+Lane, static IR drop, VDD and VSS           0.31%, n/a         0.27%, 0.30%
+Lane cell area                              2,902.7 um2        2,927.1 um2
+Top cell area                               3,663.1 um2        3,643.5 um2
+Top wire length                             483,186 um         463,335 um
+Flat setup at SS, top and lane (own check)  -47.8 ps, passed   +30.5, +20.2 ps
+Flat hold at FF, top and lane (own check)   passed             +10.0, +10.0 ps
+Skew at SS, clk_core flat, top and lane     n/a                93.3, 17.8 ps
+Insertion at SS, latest register, top       n/a                474.7 ps (clk_core)
+Lane mutants, all and control               80%, 95%           90%, 80%
+=========================================== ================== ==================
+
+The lane's sign-off reads 19 ends at FF under the flow's routed hold
+margin of 10 ps, from 9.1 to 10.0 ps (read from the paths of the sign-off
+command's FF session). Every one is the scan input (SI) of a flop whose
+chain neighbour sits beside it, 17 in ``u_weights`` and two in
+``u_reorder.g_bank[2]``, and the router's timer gives every end of the
+lane 10.0 ps or more at FF (own check). The difference is the sign-off
+command's own extraction, about 1 ps on these short wires.
+
+10 Clocks and power by group
+============================
 
 Every tree of the top but clk_div4's stands within 17 ps of the lanes' mean
 register arrival at SS on the routed top (balance report of the routing
@@ -361,8 +489,8 @@ and the tree builder's branch is the one cause left. The grid banks' clock
 pins, behind their gates, stand from 18 ps before to 17 ps after the lanes'
 mean.
 
-8 Not checked
-=============
+11 Not checked
+==============
 
 * The macros' figures rest on typical-only views that charge a clock pin at
   every edge; a compiled macro's idle edges draw less, so the memories'
@@ -370,8 +498,10 @@ mean.
 * The timing of ``scan_en``'s own transition at the gates' test enables,
   and the fault coverage of the gated flops, are not checked (design
   review G12 and G13).
-* No bench drives a lane's pins off the datasheet's schedule, so mutants
-  6, 8, 13 and 21 of the lane's draw stay unreached; ``signoff run
-  --release`` was not run on release 2.0, whose lane is open.
+* Mutants 6 and 16 of the lane's draw are taken as equivalent without a
+  finished proof, and mutant 21 is unreached (section 8).
+* The sign-off command's timer has no term for inputs that switch
+  together, so only the project's flat timing of the top judges the
+  copied tone bits (section 7).
 * The equivalence of release 2.0's top with release 1.2's RTL cannot be
   shown by the equivalence tool (section 3).

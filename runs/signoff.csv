@@ -28,19 +28,19 @@ rgm_lane-r11,synth_cells,13815
 rgm_lane-r11,timed_endpoints,18130
 rgm_lane-r11,wire_length_um,77612.2
 rgm_lane-r20,bench_symbol_cycles,32768
-rgm_lane-r20,cell_area_um2,2902.69
+rgm_lane-r20,cell_area_um2,2927.12
 rgm_lane-r20,core_area_um2,4263.89
 rgm_lane-r20,die_area_um2,4438.39
 rgm_lane-r20,excepted_endpoints,412
 rgm_lane-r20,exceptions,10
-rgm_lane-r20,hold_slack_ns,0.00978
+rgm_lane-r20,hold_slack_ns,0.00905
 rgm_lane-r20,multicycles,10
 rgm_lane-r20,period_ns,0.8138
-rgm_lane-r20,power_mw,5.46266
-rgm_lane-r20,setup_slack_ns,0.02346
+rgm_lane-r20,power_mw,5.58695
+rgm_lane-r20,setup_slack_ns,0.034684
 rgm_lane-r20,synth_cells,13757
 rgm_lane-r20,timed_endpoints,18164
-rgm_lane-r20,wire_length_um,77607
+rgm_lane-r20,wire_length_um,78135.9
 rgm_top,bench_symbol_cycles,32768
 rgm_top,cell_area_um2,3839.13
 rgm_top,core_area_um2,120580
@@ -102,17 +102,17 @@ rgm_top-r13,synth_cells,12265
 rgm_top-r13,timed_endpoints,25038
 rgm_top-r13,wire_length_um,488490
 rgm_top-r20,bench_symbol_cycles,32768
-rgm_top-r20,cell_area_um2,3663.06
+rgm_top-r20,cell_area_um2,3643.45
 rgm_top-r20,core_area_um2,86668.2
 rgm_top-r20,die_area_um2,87525.4
-rgm_top-r20,excepted_endpoints,13995
+rgm_top-r20,excepted_endpoints,13999
 rgm_top-r20,exceptions,36
-rgm_top-r20,hold_slack_ns,0.013195
+rgm_top-r20,hold_slack_ns,0.013313
 rgm_top-r20,max_delays_ns,8.4414
 rgm_top-r20,multicycles,10
 rgm_top-r20,period_ns,0.8138
-rgm_top-r20,power_mw,148.102
-rgm_top-r20,setup_slack_ns,0.052534
+rgm_top-r20,power_mw,149.165
+rgm_top-r20,setup_slack_ns,0.05959
 rgm_top-r20,synth_cells,12217
 rgm_top-r20,timed_endpoints,25100
-rgm_top-r20,wire_length_um,483186
+rgm_top-r20,wire_length_um,463335
