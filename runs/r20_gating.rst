@@ -476,6 +476,24 @@ chain neighbour sits beside it, 17 in ``u_weights`` and two in
 lane 10.0 ps or more at FF (own check). The difference is the sign-off
 command's own extraction, about 1 ps on these short wires.
 
+Release runs
+------------
+
+``signoff run --release`` was then run on each level in the clone's
+build, one after the other, each into a folder of its own
+(``build/r20/signoff/rgm_lane_release`` and ``rgm_top_release``). With
+``--release`` an open item fails, and signoff/pending is empty. Each run's
+record check compared its figures with the rows that the run of record
+wrote. The lane's run took about 16 minutes and the top's about 24::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rgm_lane-r20: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rgm_top-r20: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 10 Clocks and power by group
 ============================
 
