@@ -476,6 +476,32 @@ chain neighbour sits beside it, 17 in ``u_weights`` and two in
 lane 10.0 ps or more at FF (own check). The difference is the sign-off
 command's own extraction, about 1 ps on these short wires.
 
+``make power-breakdown`` on the same build (30 s) split the workload
+power at TT and the leakage at each corner by group. The memories' figures
+are estimates (section 11), and the top's lanes are taken from the lane's
+own run.
+
+========================================== ========== ================================
+Group, release 2.0                         Workload   Leakage at TT, SS, FF (uW)
+                                           TT (mW)
+========================================== ========== ================================
+Top, SRAM clock pins (estimate)            13.871     n/a
+Top, SRAM macros less clock pins, fixed    83.860     3,609.2 at each corner
+share included (estimate)
+Top, clock tree, gates and register pins   3.744      5.8, 36.8, 3.7
+Top, other cells                           2.996      12.8, 124.8, 7.7
+Top, eight lanes                           44.696     325.4, 2,253.6, 204.0
+Top, total                                 149.165    3,953.2, 6,024.4, 3,824.6
+Release 1.3 top, total                     237.530    3,840, 5,288, 3,754
+Lane, clock tree, gates and register pins  3.748      12.3, 82.8, 7.5
+Lane, other cells                          1.839      28.4, 198.9, 18.0
+Lane, total                                5.587      40.7, 281.7, 25.5
+========================================== ========== ================================
+
+The leakage rises from release 1.3's at each corner, most at SS (+736
+uW), and was not broken down against release 1.3's groups. At TT the
+block's workload power falls by 88.365 mW.
+
 Release runs
 ------------
 
