@@ -4,11 +4,17 @@
 
 # Release 2.0, the default, lays both levels out again from its patched copy
 # of the sources (eco/r20/), in a folder of its own, with the scripts of the
-# release 1.1 outline. Releases 1.1 to 1.3 share the FLOORPLAN 1.1 folder.
+# release 1.1 outline. Release 2.1 lays release 2.0's RTL out again with
+# spare cells (eco/r21/), in a folder of its own. Releases 1.1 to 1.3 share
+# the FLOORPLAN 1.1 folder.
 TOP_RELEASE ?= 2.0
 ifeq ($(TOP_RELEASE),2.0)
 override FLOORPLAN := 1.1
 BUILD   ?= build/r20
+SRC     := $(BUILD)/src/
+else ifeq ($(TOP_RELEASE),2.1)
+override FLOORPLAN := 1.1
+BUILD   ?= build/r21
 SRC     := $(BUILD)/src/
 else
 SRC     :=
@@ -28,12 +34,15 @@ $(error FLOORPLAN is 1.0 or 1.1, not $(FLOORPLAN))
 endif
 VARIANT_TAG := $(patsubst -%,%,$(VARIANT))
 
-# Release 2.0's flow files stand over release 1.1's, and its settings
-# files read release 1.1's first
+# Release 2.0's flow files stand over release 1.1's, and release 2.1's over
+# both. Each release's settings file reads the one before it first.
 ifeq ($(TOP_RELEASE),2.0)
 VARIANT_TAG := r20
 endif
-VARIANT_TAGS := $(VARIANT_TAG) $(if $(filter r20,$(VARIANT_TAG)),r11)
+ifeq ($(TOP_RELEASE),2.1)
+VARIANT_TAG := r21
+endif
+VARIANT_TAGS := $(VARIANT_TAG) $(if $(filter r21,$(VARIANT_TAG)),r20 r11,$(if $(filter r20,$(VARIANT_TAG)),r11))
 export VARIANT_TAG
 
 PYTHON  ?= python3
@@ -49,6 +58,7 @@ include scripts/handoff_check.mk
 include eco/eco.mk
 include eco/r13/eco13.mk
 include eco/r20/r20.mk
+include eco/r21/r21.mk
 
 SIGNOFF := signoff run -D variant=$(VARIANT) -D build=$(BUILD)
 
@@ -91,13 +101,19 @@ TOP_SIGNOFF   := signoff run -D build=$(BUILD) signoff/rgm_top-r20.toml
 TOP_VIEWS     := top-handoff $(TOP_HANDOFF_VIEWS)
 TOP_OVERRIDES := CHECK_TARGETS="$(CHECK_TARGETS) $(R20_CHECKS)"
 TOP_VIEW_LIST  = $(TOP_HANDOFF_VIEWS)
+else ifeq ($(TOP_RELEASE),2.1)
+LANE_SIGNOFF  := signoff run -D build=$(BUILD) signoff/rgm_lane-r21.toml
+TOP_SIGNOFF   := signoff run -D build=$(BUILD) signoff/rgm_top-r21.toml
+TOP_VIEWS     := top-handoff $(TOP_HANDOFF_VIEWS)
+TOP_OVERRIDES := CHECK_TARGETS="$(CHECK_TARGETS) $(R21_CHECKS)"
+TOP_VIEW_LIST  = $(TOP_HANDOFF_VIEWS)
 else ifeq ($(TOP_RELEASE),1.1)
 TOP_SIGNOFF   := $(SIGNOFF) signoff/rgm_top.toml
 TOP_VIEWS     := top-handoff $(TOP_HANDOFF_VIEWS)
 TOP_OVERRIDES :=
 TOP_VIEW_LIST  = $(TOP_HANDOFF_VIEWS)
 else
-$(error TOP_RELEASE is 1.1, 1.2, 1.3 or 2.0, not $(TOP_RELEASE))
+$(error TOP_RELEASE is 1.1, 1.2, 1.3, 2.0 or 2.1, not $(TOP_RELEASE))
 endif
 RUN_ARGS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', '%') for a in json.load(open('designs/rgm_top.json'))['bench']['plusargs']))")
 ifneq ($(SRC),)

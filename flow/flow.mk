@@ -26,9 +26,9 @@ LANE_VARIANT   := $(call variant_files,lane)
 TOP_VARIANT    := $(call variant_files,top)
 STAGES       := 1_floorplan 2_grid 3_scan 4_global 5_stitch 6_place
 
-# Release 2.0 pads the routed hold ends under the flow's margin in a second
-# session of the routing stage
-ROUTE_HOLD   := $(if $(filter r20,$(VARIANT_TAG)),$(FLOW_DIR)/route_hold_r20.tcl)
+# Releases 2.0 and 2.1 pad the routed hold ends under the flow's margin in a
+# second session of the routing stage
+ROUTE_HOLD   := $(if $(filter r20 r21,$(VARIANT_TAG)),$(call variant_script,route_hold.tcl))
 
 # ------------------------------------------------------------ stage inputs
 # A stage is redone only when the content of its inputs changes. Each stage

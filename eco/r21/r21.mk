@@ -1,0 +1,76 @@
+# ============================================================================
+# r21.mk: sources, layout checks and CI steps of release 2.1
+# ============================================================================
+
+# Release 2.1 keeps release 2.0's RTL and lays both levels out again with
+# spare cells. Its sources are release 2.0's patched copy in its own build
+# folder, with release 2.1's lane bench.
+R21_SRC        := $(BUILD)/src
+R21_FILES      := $(shell find eco/r21/tb eco/r21/tests -type f 2>/dev/null)
+R21_FUNCTION    = signoff run -D build=$(BUILD)
+
+# The lane bench's generator and its arguments
+R21_LANE_REFERENCE   := eco/r21/lane_reference.py
+R21_LANE_BENCH_FLAGS ?=
+R21_LANE_BENCH_ARGS  := --late-cycles $(R20_LATE_CYCLES) --drop-every $(R20_DROP_EVERY) $(R21_LANE_BENCH_FLAGS)
+
+ifeq ($(TOP_RELEASE),2.1)
+$(BUILD)/lane_bench.args: FORCE
+	@mkdir -p $(@D)
+	@echo '$(R21_LANE_BENCH_ARGS)' | cmp -s - $@ || echo '$(R21_LANE_BENCH_ARGS)' > $@
+
+# Release 1.3's copy, release 2.0's patches and bench files, then release
+# 2.1's own files and lane bench
+$(R21_SRC)/designs/rgm_top.json: $(ECO13_SRC)/designs/rgm_top.json $(R20_PATCHES) $(R20_FILES) $(R21_FILES) \
+                                 eco/rgm_top.json.in eco/r21/rgm_lane.json.in $(R21_LANE_REFERENCE) \
+                                 $(BUILD)/lane_bench.args
+	@rm -rf $(R21_SRC) && mkdir -p $(R21_SRC)
+	@cp -r $(ECO13_SRC)/. $(R21_SRC)/
+	@for patch in $(R20_PATCHES); do \
+	    patch -s -p1 -d $(R21_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@if [ -d eco/r20/tb ] || [ -d eco/r20/tests ]; then cp -r $(wildcard eco/r20/tb eco/r20/tests) $(R21_SRC)/; fi
+	@if [ -d eco/r21/tb ] || [ -d eco/r21/tests ]; then cp -r $(wildcard eco/r21/tb eco/r21/tests) $(R21_SRC)/; fi
+	@$(PYTHON) $(R21_LANE_REFERENCE) --top $(R21_SRC)/rtl/rgm_top.sv --lane $(ECO_SRC)/rtl \
+	    --out $(R21_SRC)/tb $(R21_LANE_BENCH_ARGS)
+	@sed -e 's|@SRC@|$(R21_SRC)|g' eco/r21/rgm_lane.json.in > $(R21_SRC)/designs/rgm_lane.json
+	@sed -e 's|@SRC@|$(R21_SRC)|g' eco/rgm_top.json.in > $@
+	@echo "Release 2.1 sources in $(R21_SRC)"
+
+$(R21_SRC)/designs/rgm_lane.json: $(R21_SRC)/designs/rgm_top.json ;
+$(R21_SRC)/%: $(R21_SRC)/designs/rgm_top.json ;
+endif
+
+.PHONY: r21-src
+r21-src: $(R21_SRC)/designs/rgm_top.json
+
+# ============================================================================
+# Function
+# ============================================================================
+
+.PHONY: function-r21-top function-r21-lane
+function-r21-top: r21-src
+	$(R21_FUNCTION) signoff/rgm_top-r21.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/function_top
+
+function-r21-lane: r21-src
+	$(R21_FUNCTION) signoff/rgm_lane-r21.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/function_lane
+
+# ============================================================================
+# Early checks of both levels
+# ============================================================================
+
+.PHONY: early-r21-lane early-r21-top
+early-r21-lane: $(BUILD)/rgm_lane/6_place.def
+	$(R21_FUNCTION) signoff/rgm_lane-r21.toml -j $(JOBS) --early $< --out $(BUILD)/signoff/early_lane
+
+early-r21-top: $(BUILD)/rgm_top/synth/rgm_top.v lane-handoff
+	$(R21_FUNCTION) signoff/rgm_top-r21.toml -j $(JOBS) --early $< --out $(BUILD)/signoff/early_top
+
+# ============================================================================
+# Own checks of release 2.1
+# ============================================================================
+
+# Release 2.0's, on the release 2.1 top
+R21_CHECKS := checks-r20-exception checks-scan-bus
