@@ -1331,3 +1331,332 @@ each lane gate's edges against its group's load condition of release 1.3,
 and the equivalence tool compares the gated lane with release 1.2's lane
 RTL. The sign-off command's mutant runs take the RTL flattened, so those
 counts cannot stand in its mutants check.
+
+11 Release 2.1 spare cells
+==========================
+
+Release 2.1 keeps the function, the pins, the outlines and the targets of
+release 2.0 and adds spare cells to the base layers of both levels, so that
+a functional fix found after tape-in can be made by changing metal and vias
+alone. Both levels are laid out again from release 2.0's RTL with the spares
+placed in the floorplan stage. The spares are derived below from the changes
+that such a fix must make: an inverted or added term in a condition, an
+enable or status bit, one more register on a control signal and a register
+on a gated clock. The register places and cell areas quoted are those of
+release 2.0's routed layouts (run of record of release 2.0), and the cell
+figures come from the kit's LEF and NLDM Liberty views.
+
+11.1 Worked changes
+-------------------
+
+Three candidate fixes, one for each kind of change, are worked through the
+netlist and the routed layouts. They are listed below with the release 2.0
+place of each register that they join (cell origin in the routed DEF).
+
+====== ===== ========== =============================================== ====================================
+Change Level Clock      Function                                        Registers joined (x, y in um)
+====== ===== ========== =============================================== ====================================
+A      top   clk_div2   a ``LANE_STS`` read taken in the cycle after a  ``u_regs.state[2:0]`` (106.7, 132.0
+                        clear's response returns the cleared value      to 133.1), ``u_regs.read_pending``
+                                                                        (36.5, 133.7)
+B      top   clk_fh     ``CP_CTRL.accept`` resets to 0, so that the     ``u_cplane.cfg_accept`` (89.4,
+                        parser drops sections until software enables it 128.5)
+C      lane  clk_core   a write-only bit ``bad_wset_off`` in the status ``u_merge.bad_wset`` (33.4, 6.8),
+                        word (bit 3 of 0x80 and of ``LANE_STS[i]``)     ``sticky[2]`` (32.2, 6.5),
+                        keeps ``bad_wset`` out of the sticky status     ``cfg_data_pin[3]`` (24.1, 46.2),
+                                                                        ``cfg_addr_pin[7:0]`` (27.6 to 30.7,
+                                                                        40.0 to 41.0)
+====== ===== ========== =============================================== ====================================
+
+**Change A.** The interface datasheet (section 8.5) allows a status read to
+show a cleared ``LANE_STS`` bit for one clk_div2 cycle after the clear's
+response, because a lane's ``sts_flags`` falls one clk_div2 edge after that
+response (section 8.1). The fix holds the access engine of ``rgm_regs`` for that
+one cycle after every ``PULSE`` state, so that the read is taken one edge
+later and returns the new value. In the RTL a register ``read_hold`` takes
+``pulse_end`` at each clk_div2 edge, and the engine sees
+``read_pending && !read_hold`` wherever it now sees ``read_pending``
+(``start_read`` and ``start_write``). ``read_pending``'s own next state and
+``axil_arready`` keep the register's output. ``axil_bvalid`` is high in
+every held cycle, since the ``PULSE`` state ends with the write's response,
+so no write can start in place of the held read, and the datasheet's order
+of reads before writes stands. ``read_hold`` needs no reset, because the
+engine's state is ``IDLE`` from the first edge of a reset and the register
+is 0 from the second.
+
+After mapping, ``pulse_end`` is the decode of ``state == PULSE`` (3'd1) from
+the QN outputs of ``u_regs.state[2:0]``, one NAND2x1_ASAP7_75t_R of the QN of
+bits 1 and 2 and one NOR2x1_ASAP7_75t_R of that and the QN of bit 0. Where
+the netlist already holds that decode as a net, it is tapped and the two
+gates stay free. ``read_hold`` is a spare SDFHx1_ASAP7_75t_R on the clk_div2
+leaf net of ``u_regs.state``, and its QN is ``!read_hold``. The AND with
+``read_pending`` is a NAND2x1_ASAP7_75t_R and an INVx1_ASAP7_75t_R cut into
+the branch of ``read_pending``'s net that feeds the engine. In release 2.0
+that branch leaves the register's inverter (``_16293_``) through the repair
+buffer ``rebuffer6477`` at (80.2, 133.4), while ``read_pending``'s own
+next-state gate and the ``axil_arready`` gate stay on the inverter's other
+loads. The decode and ``read_hold`` take the top island at (104.9, 134.0),
+2.7 to 4.2 um from the state register, and the AND takes the island at
+(86.6, 134.0), 7.0 um from the branch point. ``read_hold``'s QN runs 18.3 um
+between them.
+
+**Change B.** ``cfg_accept`` is mapped as a register whose D logic forces
+1 while ``rst_n`` of ``rgm_cplane`` (``rst_fh_sync_n``) is low. The new
+reset value is the AND of that D input with ``rst_fh_sync_n``, a
+NAND2x1_ASAP7_75t_R and an INVx1_ASAP7_75t_R, and the register itself is
+unchanged. The gates take the top island at (86.6, 134.0), 8.3 um from the
+register, beside change A's, and ``rst_fh_sync_n`` is taken from its nearest
+branch. The datasheet's reset value of ``CP_CTRL`` becomes 0x0.
+
+**Change C.** The lane gains one register, ``bad_wset_off``, loaded from
+``cfg_data_pin[3]`` by every write of the status word, with the condition
+that already selects ``sticky_clear`` (``cfg_write`` and ``cfg_addr_pin ==
+STATUS_WORD``), and reset to 0. The sticky term becomes ``bad_wset &&
+!bad_wset_off``. The register sits on a gated clock, as the lane's other
+configuration registers do, so it needs no hold multiplexer. Every clear of
+the status word also writes bit 3, and the bit does not read back.
+
+After mapping, the register is a spare SDFHx1_ASAP7_75t_R clocked by a
+spare ICGx2_ASAP7_75t_R (the cell of ``rgm_clock_gate``), whose CLK joins
+the nearest clk_core leaf net and whose SE joins ``scan_en``. As for every
+lane gate, the enable is held open in reset: ENA is the write condition OR
+``!rst_n``, an INVx1_ASAP7_75t_R on the condition and a NAND2x1_ASAP7_75t_R
+with ``rst_n``. D is ``cfg_data_pin[3]`` AND ``rst_n``, a
+NAND2x1_ASAP7_75t_R and an INVx1_ASAP7_75t_R. These take the lane island at
+(33.9, 47.3), 10.8 um from ``cfg_data_pin[3]`` and 12.0 um from
+``cfg_addr_pin[7]``. The AND of ``u_merge.bad_wset`` with the register's QN
+is a NAND2x1_ASAP7_75t_R and an INVx1_ASAP7_75t_R in the island at (33.9,
+7.6), 1.3 um from ``u_merge.bad_wset`` and 2.8 um from ``sticky[2]``. The
+QN runs 13.2 um to the BUFx2_ASAP7_75t_R of the island at (33.9, 34.0), and
+the buffer drives the remaining 26.5 um. The path from the new register to
+``sticky[2]`` is timed in one clk_core cycle, and the cell tables put it at
+about 180 ps at SS (an estimate, not a timing run).
+
+The cells that each change takes from each island are summed below. The
+island content of section 11.3 must cover the largest column.
+
+================================ ======= ======= ======= ======= ======= =======
+Cell (RVT)                       A, at   A and B A, at   C, at   C, at   C, at
+                                 (104.9, at      (86.6,  (33.9,  (33.9,  (33.9,
+                                 134.0)  (86.6,  134.0)  47.3)   34.0)   7.6)
+                                         134.0)  alone
+================================ ======= ======= ======= ======= ======= =======
+INVx1_ASAP7_75t_R                0       2       1       2       0       1
+BUFx2_ASAP7_75t_R                0       0       0       0       1       0
+NAND2x1_ASAP7_75t_R              1       2       1       2       0       1
+NOR2x1_ASAP7_75t_R               1       0       0       0       0       0
+SDFHx1_ASAP7_75t_R               1       0       0       1       0       0
+ICGx2_ASAP7_75t_R                0       0       0       1       0       0
+================================ ======= ======= ======= ======= ======= =======
+
+11.2 Reach
+----------
+
+A spare joins a path through two new metal legs, one from the net that it
+taps to the island and one from the island to the pin that it drives. The
+reach, the Manhattan distance from a register to the centre of its nearest
+island, is derived from the slew and delay of those legs at SS, with the
+flow's signal wire model (0.173 fF and 32.3 ohm per um). The figures below
+are read from the kit's RVT tables at SS for an input slew of 20 ps.
+
+============================================= ============ ======================================================
+Figure                                        Value        Derivation
+============================================= ============ ======================================================
+NAND2x1 output slew, per fF of load           14.1 ps      rise transition 51.7 ps at 2.88 fF, 92.2 ps at 5.76 fF
+NAND2x1 delay, per fF of load                 6.5 ps       cell rise 34.5 ps at 2.88 fF, 53.1 ps at 5.76 fF
+Slew allowed on a spare leg                   100 ps       50 ps under the flow's limit of 150 ps
+Load at 100 ps                                6.3 fF       5.76 + (100 − 92.2) / 14.1
+Wire on a leg driven by an x1 cell            30 um        (6.3 − 0.9 fF of the receiving pin) / 0.173
+Delay of wire driven by an x1 cell            1.12 ps/um   6.5 × 0.173, plus RC of 2.5 ps at 30 um
+Budget of a change on clk_core                81 ps        10% of 813.8 ps
+Two x1 gates (NAND2x1 and INVx1, light load)  40 ps        cell tables
+Wire of a change on clk_core                  36 um        (81 − 40) / 1.12, two legs of 18 um
+Reach, clk_core registers                     15 um        18 um less 20% for the detours of metal-only routes
+Reach, clk_div2, clk_div4 and clk_fh          25 um        30 um slew leg less 20%, the delay budget (163 ps or
+registers                                                  more) allowing over 100 um
+============================================= ============ ======================================================
+
+A leg that must run further takes the island's BUFx2, which drives about
+70 um at the same slew (7.0 ps per fF), as change C does. The lane's
+registers all run on clk_core, so the lane's reach is 15 um. At the top the
+registers of ``rgm_seq`` and the descriptor buffer run on clk_core and must
+have an island within 15 um, and every other top register within 20 um,
+which keeps 5 um of the 25 um for the island's own spread and for a change
+whose registers lie on both sides of an island.
+
+11.3 Island
+-----------
+
+One island holds the cells below. It covers the largest column of the table
+in section 11.1 with one more inverter and NAND2 and two NOR2, so that two
+small changes can meet at one island, as A and B do, or a change can take
+a decode of three bits. Every cell is an RVT cell outside the flow's
+don't-use list except the clock gate, which is the cell of
+``rgm_clock_gate``, so that the repair of a fix can size the gates. Areas
+are the kit's LEF sizes, and the leakage is the Liberty figure in the tied
+state (every input low, the flop's state taken as the worse of the two).
+
+=================== ===== ========== ========== =============== ===============
+Cell                Count Width (um) Area (um²) Leakage TT (pW) Leakage SS (pW)
+=================== ===== ========== ========== =============== ===============
+INVx1_ASAP7_75t_R   3     0.486      0.1312     159.9           1,359.6
+BUFx2_ASAP7_75t_R   1     0.270      0.0729     133.5           2,224.5
+NAND2x1_ASAP7_75t_R 3     0.972      0.2624     162.0           1,083.3
+NOR2x1_ASAP7_75t_R  2     0.648      0.1750     214.8           1,815.4
+SDFHx1_ASAP7_75t_R  1     1.350      0.3645     303.9           3,995.3
+ICGx2_ASAP7_75t_R   1     1.026      0.2770     348.2           4,546.6
+TIELOx1_ASAP7_75t_R 1     0.162      0.0437     1.7             1.8
+Island              13    4.914      1.3268     1,324.0         15,026.5
+=================== ===== ========== ========== =============== ===============
+
+The island stands in two abutting rows, about 2.6 um wide: the flop, the
+clock gate and the tie cell in one, the eight gates in the other. Its
+centre is on the boundary between the two rows.
+
+The spares are RVT. A spare's threshold voltage is set by the base layers
+and cannot change in a metal fix, and most spares never switch, so their
+leakage is the whole of their cost. In the tied state an SLVT island leaks
+about 681 nW at SS and an LVT island about 106 nW, against 15.0 nW for RVT.
+The worked changes join control paths that have room in their cycle, and
+RVT is the flavour of 12,200 of the lane's 16,837 cells. A fix that needs
+a faster cell on a critical path is outside what spares can do in any
+flavour.
+
+11.4 Pattern and count
+----------------------
+
+The lane's islands stand in a lattice of 4 columns and 6 rows. Column *i*
+(0 to 3) is centred at x = 7.209 + 13.338 *i* um (site 123.5 + 247 *i*), and
+row *j* (0 to 5) uses rows 24 + 49 *j* and 25 + 49 *j*, with its centre at
+y = 7.56 + 13.23 *j* um. Every one of release 2.0's 4,453 lane registers and
+gates lies within 13.3 um of an island's centre, which leaves 1.7 um of the
+15 um reach for the island's own width. A lattice of 4 × 5 reaches 14.6 um
+and one of 3 × 7 14.5 um, both of which the island's spread of about 1.3 um
+takes past 15 um.
+
+The top's islands stand only in the band between the lane rows, which
+holds all of the top's logic. A lattice of 20 columns at a pitch of
+18.284 um (centres at x = 13.46 + 18.284 *i* um) and 3 rows at a pitch of
+17.10 um (centres at y = 99.82, 116.92 and 134.01 um, each on the nearest
+row boundary) is laid over the band.
+A site within 2 um of a descriptor bank or the PBCH memory moves by whole
+sites along its row until it is clear (two sites, by 0.5 um), and a site
+with no top register within 20 um is left out. The 50 sites that remain are
+listed below.
+
+====== =========== ===== ===================================================
+Row    Centre y    Sites Columns *i*
+====== =========== ===== ===================================================
+0      99.82 um    14    0, 2 to 10, 13, 15 to 17
+1      116.92 um   17    0 to 14, 16, 17
+2      134.01 um   19    0 to 18
+====== =========== ===== ===================================================
+
+On release 2.0's routed top, every top register, and every clock gate but
+the memory gates beside their macros, lies within 18.1 um of a site. The clk_core registers of ``rgm_seq`` lie within 14.9 um and those of
+the descriptor buffer within 9.0 um. The ten registers of ``rgm_clocks``
+(dividers and reset synchronizers, on clk_core) lie up to 18.0 um away,
+3 um past the clk_core reach, so a fix there must be checked against its
+path's slack. A lattice of two rows reaches no better than 21.8 um even at
+30 columns, and 3 rows of 18 columns leave ``rgm_seq`` at 17.9 um.
+
+The spare area and leakage of each level are given below, with the cell
+area of release 2.0's routed layouts and the leakage of its power breakdown
+(run records, "Release 2.0 clock gating", section 9).
+
+================================ ============= ============= =================
+Figure                           Lane          Top           Block
+================================ ============= ============= =================
+Islands                          24            50            242
+Spare cells                      312           650           3,146
+Spare area (um²)                 31.84         66.34         321.1
+Routed standard-cell area (um²)  2,927.1       3,643.5
+Spare share of that area         1.09%         1.82%
+Spare leakage at TT (nW)         31.8          66.2          320.4
+Spare leakage at SS (nW)         360.6         751.3         3,636
+Share of the level's leakage     0.08% at TT,  0.36% at TT,  0.06% at SS
+                                 0.13% at SS   0.46% at SS
+                                 (lane total)  (top's cells)
+================================ ============= ============= =================
+
+The lane's floorplan holds 2,642.2 um² of scan cells at 61.97% of its
+4,263.9 um² core. With the spares it holds 2,674.0 um² at 62.71%, inside the
+floorplan check's 62% ± 1 point, so the outline stays. The band of the top
+holds about 5,000 um² of cells and small memories in about 19,000 um², and
+its spares fit without a change of outline.
+
+11.5 Connection, names and placement
+------------------------------------
+
+Every input of an island (gate inputs, the flop's D, SI, SE and CLK, the
+clock gate's CLK, ENA and SE) is tied low by the island's one TIELOx1, and
+every output is left open. A fix frees an input by cutting the tie net's
+metal to that pin and connecting the pin to its new net, so the tie cell
+and the other inputs stay as they were. A shared tie therefore never needs a
+base-layer change, and a tie for each input would add 0.044 um² an input
+for nothing. A fix that needs a constant 1 takes a spare inverter on the
+tie.
+
+The spare flop and clock gate are clocked by the tie, so they are not sinks
+of any tree, add no load to it and draw no clock power. A fix connects a
+spare's CLK to a leaf net of its register's clock tree, the one that clocks
+the neighbouring register of the same domain and gate (a ``clknet_leaf_``
+net of the tree builder), which gains one sink. As in release 1.2, a leaf
+takes at most four new sinks, and the skew check reads the new pairs. ASAP7's
+scan flop has no asynchronous reset and gives QN only, so a spare flop that
+must be reset takes a spare gate on its D (an AND with ``rst_n`` for 0, an
+OR with ``!rst_n`` for 1), and a spare clock gate in the lane takes one on
+its enable so that it is open in reset.
+
+Every spare instance is named with the prefix ``spare_``, the island and the
+kind, for example ``spare_c2_r3_sdf0`` for the flop of the lane island in
+column 2 and row 3, and the scripts find spares by that prefix. The islands
+are placed in the floorplan stage after the tap cells, on legal sites that
+keep clear of the taps, with each island moved by whole sites where a tap
+stands in its way. They are placed as fixed and marked don't-touch, before
+global placement and the clock tree, so that no later stage moves, sizes,
+buffers or removes them. Synthesis never sees them. The lane's pattern is
+the same in each of the eight copies.
+
+11.6 Checks
+-----------
+
+The spare flops stay off the scan chains. A flop whose clock is tied low
+cannot shift, so a chained spare would break its chain. The stitching skips
+every ``spare_`` flop, and the chains keep their lengths. A fix that uses a
+spare flop leaves it off the chains unless it also rewrites the chain list
+with the flop's inversion, as release 1.2 did, and runs the scan shift check
+again. Otherwise the fix records the flop as untested.
+
+The other checks treat the spares as follows.
+
+================================== ===============================================================
+Check                              Treatment of the spares
+================================== ===============================================================
+Sign-off, netlist and layout       The spares are in the routed netlist and the GDS, with inputs
+structure, LVS                     on tie nets and outputs open. The flow's netlist keeps them.
+Equivalence with the RTL           No compare point depends on a spare. The unmatched registers
+                                   must be exactly the ``spare_`` flops (24 in the lane, 50 at
+                                   the top).
+RTL bench, mutants, coverage       Unchanged, since the RTL holds no spare.
+Netlist bench                      The spares drive nothing, so no port sees them.
+Scan shift check                   Every chain as in release 2.0, with no ``spare_`` flop in the
+                                   chain list.
+Four-state run                     Spare flops stay unknown, since they are never clocked, and
+                                   reach no output. The check's list of unknown control outputs
+                                   stays empty.
+Power and leakage                  No switching. Leakage as in section 11.4.
+SLVT share                         The spares are RVT and lower the share, in the lane from
+                                   11.88% (2,000 of 16,837 cells) to 11.66%, at the top from
+                                   2.21% to 2.15%, against 32%.
+Floorplan check                    The lane at 62.71% starting utilization, inside 62% ± 1
+                                   point. The islands count in the placed cells, and no island
+                                   stands on a macro site, in a channel or in a grid-bank row.
+Placement and tap rules            The islands sit on legal sites of the rows, clear of the tap
+                                   cells, which keep their 25 um distance.
+================================== ===============================================================
+
+The next release that uses a spare does so as an ECO on the release 2.1
+database, with its own sign-off configuration, as in sections 8 and 9. Its
+equivalence run then compares against the patched RTL, in which the worked
+changes above are written as given.
