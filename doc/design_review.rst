@@ -794,3 +794,323 @@ needed one.
      - None needed.
      - Bench; equivalence of the lane.
      - passes
+
+6 Release 2.1 spare cells
+=========================
+
+Release 2.1 adds spare cells to the base layers of both levels, which no
+RTL holds and which only a later metal fix will use. The change was reviewed
+from the specification, the plan's section 11 and section 5 of this review
+alone, without the RTL, the flow or any tool run. The plan's worked changes,
+reach, island, lattice and checks were worked through with concrete failing
+cases, and its figures were recomputed from its own tables. The cases are
+listed below, serious ones first. None has been run yet, so every case is
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - State
+   * - S1
+     - The clk_core reach of 15 um does not follow from plan 11.2. Two legs
+       of 18 um less 20% give 14.4 um, and about 14.1 um once the wire's own
+       RC, which the table names but leaves out of 1.12 ps/um, is added. A
+       lane register at a lattice corner, such as (13.9, 14.2), is 13.3 um
+       from four island centres and about 14.6 um from the far pins of the
+       nearest island. The clk_core registers of ``rgm_seq`` lie up to
+       14.9 um from a site centre, past the reach before the island's spread
+       is counted.
+     - serious
+     - The reach is derived again with the wire RC, and the lattice is
+       chosen from it. A lattice of 4 × 7 comes within 12.4 um of every
+       point, which leaves room for the island, and puts the lane at 62.84%
+       starting utilization (28 islands of 1.3268 um²). Top sites are added
+       where ``rgm_seq`` lies past the new reach.
+     - Floorplan check, spares part: reach of every lane and top register
+       to the far edge of its nearest island, against the derived reach.
+       Seen failing with an island removed.
+     - open
+   * - S2
+     - Plans 11.1 and 11.4 work from release 2.0's routed layouts, but
+       release 2.1 is synthesized and placed again, so instance names
+       (``_16293_``, ``rebuffer6477``), branch points and register places
+       will differ. The top's 50 sites were kept by release 2.0's register
+       places. A 2.1 register placed at the bottom of the band between
+       columns 11 and 12 (about (223.7, 92.0)) is 34 um from the nearest
+       kept site, past the 25 um reach.
+     - serious
+     - Every site of the 20 × 3 lattice that is clear of a macro and its
+       keep-out is kept (10 islands, 13.3 um² more). The worked changes are
+       repeated on the 2.1 netlist and layout.
+     - Floorplan check, spares part, on the placed and on the routed 2.1
+       top. Trial ECO of changes A, B and C on the routed 2.1 databases.
+     - open
+   * - S3
+     - The memory gates beside their macros lie outside every top island's
+       reach (plan 11.4). A fix to the enable of a grid-bank, descriptor or
+       PBCH gate, the logic that cases G1 to G3 found most at risk in
+       release 2.0, finds no spare.
+     - serious
+     - Islands are placed beside the memory gates, within reach of their
+       enable logic. Otherwise plan 11.4 states that these enables cannot be
+       fixed in metal.
+     - Floorplan check, spares part: reach of every clock gate, the memory
+       gates included.
+     - open
+   * - S4
+     - Change C takes the status word's write condition (``cfg_write`` and
+       ``cfg_addr_pin == STATUS_WORD``) as an existing net, but plan 11.1
+       neither names nor places it, and it lists all eight ``cfg_addr_pin``
+       registers among those joined. If the netlist holds the condition only
+       inside other gates, it must be decoded again from nine inputs. That
+       takes at least eight two-input gates, and the island at (33.9, 47.3)
+       has one INVx1, one NAND2x1 and two NOR2x1 left after change C.
+     - serious
+     - The net and its place are given from the 2.1 netlist, as change A
+       does for its decode, or the decode is counted in the island table.
+       Where no such net exists, synthesis is told to keep the condition as
+       a named net.
+     - Trial ECO of change C on the routed 2.1 lane.
+     - open
+   * - S5
+     - Plan 11.3 keeps the spares off the don't-use list so that the repair
+       of a fix can size the gates, while plan 11.5 marks them don't-touch so
+       that no stage sizes them. A metal-only fix can neither size, buffer
+       nor move a cell, so any repair run by the ECO changes the base layers.
+       No check compares an ECO's base layers with release 2.1's.
+     - serious
+     - The ECO on the 2.1 database runs no sizing, buffering, placement or
+       hold repair, and meets slew and hold with spares alone. Its sign-off
+       compares every layer below the first routing layer with the GDS of
+       release 2.1.
+     - Trial ECO of changes A, B and C with its own sign-off configuration
+       and an XOR of the base layers against release 2.1's GDS, which must
+       be empty. Seen failing on an ECO that sizes one gate.
+     - open
+   * - S6
+     - Each TIELOx1 drives 21 inputs (23 with three NOR2, case S13), and
+       only the cells are marked don't-touch. A max-fanout repair would
+       buffer the tie net, and a tie-fanout repair would give every input a
+       tie cell of its own, which turns each later rewire into a base-layer
+       change. A DEF or netlist carries no don't-touch mark into a stage
+       that reads it. Plan 11.5 gives no fanout or load of the tie net
+       against the flow's limits.
+     - serious
+     - The tie nets are marked don't-touch as well as the cells, and the
+       marks are set again in every stage that reads a DEF or netlist. Plan
+       11.5 states the tie net's fanout and load against the sign-off
+       limits.
+     - Floorplan check, spares part, on the routed database: each tie net
+       holds its TIELOx1 and exactly the island's inputs. Sign-off slew,
+       capacitance and fanout checks.
+     - open
+   * - S7
+     - The floorplan check of plan 11.6 counts the islands and checks their
+       sites at global placement only. Nothing checks on the routed database
+       that every island is still there, fixed, of the listed kinds, tied
+       and open, so a later stage that removed, moved or buffered a spare
+       would pass.
+     - serious
+     - A spares part is added to the floorplan check and is run on the
+       placed and routed databases of both levels.
+     - Floorplan check, spares part: count, kinds, FIXED, inputs on the
+       island's tie, outputs open, reach. Seen failing with an island
+       removed.
+     - open
+   * - S8
+     - Every spare flop and clock gate has its clock pin on the tie, 48
+       clock pins in the lane and 100 at the top. Unless the tie's constant
+       is propagated, timing finds them without a clock and their D, SI, SE
+       and ENA pins as unconstrained endpoints, on which the CI flow fails.
+       Plan 11.6 gives timing no row.
+     - serious
+     - Plan 11.6 states how timing sees the spares (constant from the tie,
+       no clock, no endpoint). No false path or exclusion is written for
+       them.
+     - CI flow through global placement on the 2.1 lane and top. Sign-off
+       timing of both levels.
+     - open
+   * - S9
+     - Plan 11.6 expects exactly the spare flops unmatched (24 and 50). The
+       24 and 50 spare clock gates each hold a latch that matches nothing in
+       the RTL, so they are unmatched too. A compare that removes
+       registers with a constant clock and no load lists no spare at all.
+       Either way the rule fails on a correct netlist.
+     - serious
+     - The expected unmatched list covers flops and clock gates, is taken
+       from a first run, and is compared by name with the placed ``spare_``
+       instances.
+     - Sign-off equivalence of the 2.1 lane and top, and the CI equivalence
+       run, each with that comparison.
+     - open
+   * - S10
+     - The 2.1 chains are stitched again. If stitching runs after the
+       floorplan stage, it finds 24 more scan flops in each lane and 50 at
+       the top, and a spare in a chain, with its clock on the tie, stops
+       that chain's shift.
+     - serious
+     - The stitching leaves out every ``spare_`` flop, and chain count and
+       lengths are held to release 2.0's. Chain order may differ.
+     - CI scan target check: chain count and lengths, no ``spare_`` flop in
+       the chain list. Scan shift own check on both levels.
+     - open
+   * - S11
+     - In change C the spare flop is clocked through a spare gate hung on a
+       clk_core leaf, so its clock arrives one gate delay after the leaf's
+       other sinks, which the tree builder balanced. The late clock takes
+       hold margin from the path out of ``cfg_data_pin[3]`` (10.8 um and
+       two x1 gates), adds to the flop's insertion against the 595 ps limit
+       and to skew against the 100 ps limit, and is missing from the
+       180 ps estimate. A metal-only hold fix has only the island's BUFx2
+       and inverters.
+     - serious
+     - Plan 11.5 gives the gate's delay at SS and FF and requires a leaf
+       with that much insertion margin. The new pairs are timed at both
+       corners before a gated-clock spare is taken.
+     - Trial ECO of change C: sign-off setup at SS, hold at FF, insertion
+       and own skew check.
+     - open
+   * - S12
+     - A leaf may take four new sinks, each with a clock leg as long as the
+       reach (15 or 25 um), about 20 fF in all. That load slows the leaf's
+       driver and moves every sink on the leaf, but the skew check reads
+       only the new pairs.
+     - serious
+     - Plan 11.5 bounds the added clock wire and load per leaf, and every
+       pair of a changed leaf is timed.
+     - ECO sign-off timing with hold at FF. Own skew check over every sink
+       of a changed leaf.
+     - open
+   * - S13
+     - Plan 11.3 gives 13 cells an island, with two NOR2 more than the
+       largest column needs (three in all), but its table lists two NOR2,
+       and the widths, area and leakage sum to 12 cells. The row of "eight
+       gates" holds nine by the table. The cell counts (312, 650, 3,146)
+       and the lane's SLVT share of 11.66% follow from 13 cells, while area,
+       leakage and the 62.71% follow from 12 (SLVT 11.68%).
+     - minor
+     - The content is settled. With three NOR2 the island is 5.238 um wide
+       and 1.4143 um², and the lane starts at 62.76%, inside the band.
+     - Floorplan check, spares part: kinds and count per island.
+     - open
+   * - S14
+     - Plan 11.2 budgets a change at 10% of the period, which is not the
+       slack of any path. Port paths have less (the AXI4-Lite output delay
+       takes 0.85 ns of 1,627.6 ps), and change C's AND adds two x1 gates
+       and 4.1 um to the path from ``u_merge.bad_wset`` to ``sticky[2]``,
+       whose slack is not quoted.
+     - minor
+     - Plan 11.1 quotes release 2.0's SS slack for each path that a worked
+       change cuts, and plan 11.2 states what share of control endpoints
+       has the 81 ps that the reach assumes.
+     - Trial ECO sign-off timing of the cut paths.
+     - open
+   * - S15
+     - The leg length rests on the NAND2x1 tables alone. The NOR2x1, with
+       two p-transistors in series, and the flop's QN rise more slowly, and
+       both drive legs in the worked changes (change A's QN over 18.3 um,
+       its NOR2 into ``read_hold``).
+     - minor
+     - The leg is derived from the island's weakest driver.
+     - Sign-off slew check (150 ps) on the trial ECO.
+     - open
+   * - S16
+     - An island holds one flop and one clock gate. A fix that needs two
+       registers (a two-bit field, or two stages) takes the second from an
+       island 13.2 um away in the lane or 17.1 um at the top, and its clock
+       leg, enable and reset gates lengthen every leg.
+     - minor
+     - Plan 11.3 states that such a fix uses neighbouring islands and is
+       checked against the reach leg by leg.
+     - None needed (text).
+     - open
+   * - S17
+     - ``read_hold`` has no reset and is 0 only from the second clk_div2
+       edge of a reset. A clk_div2 reset of one edge leaves it unknown for
+       the first read after the reset, or high if the reset began in
+       ``PULSE``. Plan 11.1 does not give the shortest reset.
+     - minor
+     - The shortest reset is stated in clk_div2 edges, or ``read_hold``
+       takes the AND with ``rst_n`` from the NAND2x1 and INVx1 still free
+       in its island.
+     - ECO bench: the clk_div2 reset alone, asserted in ``PULSE``, then a
+       read in the first cycle after. Four-state own check.
+     - open
+   * - S18
+     - A fix cuts the tie to one pin, but the routed tie net may reach other
+       inputs through that pin's access point, and those are then left
+       floating.
+     - minor
+     - The ECO reconnects every input behind the cut to the tie.
+     - ECO sign-off structure check and LVS.
+     - open
+   * - S19
+     - A spare taken by a fix keeps its ``spare_`` name while the patched
+       RTL names the register (``read_hold``, ``bad_wset_off``), so the
+       compare cannot match it by name and the unmatched list changes.
+     - minor
+     - The ECO gives the compare a name map, and the expected unmatched list
+       holds the unused spares only.
+     - ECO equivalence run against the patched RTL.
+     - open
+   * - S20
+     - Plan 11.6 claims no switching for the spares, which holds only if the
+       power run sees their nets as constant. Activity from the RTL bench
+       does not annotate them, and a default activity would give them
+       switching power.
+     - minor
+     - The power run propagates the tie's constant, and its report shows no
+       switching power for ``spare_`` instances.
+     - Power run of the 2.1 lane and top.
+     - open
+   * - S21
+     - The ``rgm_clocks`` registers lie up to 18.0 um from a site. A fix on
+       a divider also moves the divided clocks' insertion, which the 100 ps
+       limit between clk_core and each divided clock bounds, and plan 11.4
+       asks only for the path's slack.
+     - minor
+     - A fix in ``rgm_clocks`` is also checked against the inter-clock
+       skew report.
+     - Inter-clock skew report of the ECO's routed top.
+     - open
+   * - S22
+     - Plan 11.1 puts the state register 2.7 to 4.2 um from its island,
+       where its table gives 2.7 to 3.8 um. Plan 11.4 moves two sites by
+       0.5 um, which is not a whole number of 0.054 um sites.
+     - minor
+     - Text.
+     - None needed (text).
+     - open
+   * - S23, S24, S25
+     - The review found no failing case in the lattice bound (every point
+       of the lane's core lies within 13.28 um of an island centre, whatever
+       the placement), the island's area and leakage sums and the level
+       totals, or the starting utilization of 61.97% and 62.71%.
+     - none
+     - None needed.
+     - Floorplan check, spares part.
+     - open
+   * - S26, S27
+     - The review found no failing case in the logic of the worked changes
+       (the decode of ``state`` 3'd1 from the QN outputs, the reset AND of
+       ``cfg_accept``, the enable held open in reset).
+     - none
+     - None needed.
+     - Trial ECO bench and equivalence against the patched RTL.
+     - open
+   * - S28, S29, S30, S31
+     - The review found no failing case in the spares as clock sinks
+       (clocked by the tie), the four-state run (every spare output but the
+       unloaded QN is known), the SLVT share, or hold repair on the tie
+       nets, which carry no timed path.
+     - none
+     - None needed.
+     - Clock tree stage sink count; four-state own check; sign-off SLVT
+       share.
+     - open
