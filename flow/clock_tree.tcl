@@ -28,7 +28,7 @@ detailed_placement
 # ------------------------------------------------------------ port budgets
 # From here on the SDC's port delays count from the tree's mean arrival
 read_constraints {estimate_parasitics -placement}
-derate_copies
+time_copies
 corner_summary 7_cts_tree
 
 # ------------------------------------------------------------ repair
@@ -41,4 +41,5 @@ check_placement -verbose
 # ------------------------------------------------------------ views
 estimate_parasitics -placement
 stage_reports 7_cts
+part_copies
 save_stage 7_cts

@@ -96,6 +96,61 @@ proc derate_copies {} {
     puts "Copied inputs: [llength $cells] gates derated to $copy_derate late"
 }
 
+# A level that knows how its ports are driven from above (copy_ports_file,
+# groups of input pins on one net of the parent) times its repairs so: the
+# loads of each group's other pins move to the first pin's net, so that the
+# timer sees the copies as one signal exactly where it would at the parent.
+# They move back before the database is saved.
+set joined_copies {}
+
+proc join_copies {} {
+    global copy_ports_file joined_copies
+    if {![info exists copy_ports_file] || [llength $joined_copies] > 0} {
+        return
+    }
+    source $copy_ports_file
+    foreach group $copy_ports {
+        set source [get_nets -of_objects [get_ports [lindex $group 0]]]
+        foreach port [lrange $group 1 end] {
+            set net [get_nets -of_objects [get_ports $port]]
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                lappend joined_copies [list [get_full_name $net] [get_full_name $load] [get_full_name $source]]
+                disconnect_pin $net $load
+                connect_pin $source $load
+            }
+        }
+        set_dont_touch $source
+    }
+    puts "Copied inputs: [llength $joined_copies] loads of [llength $copy_ports] groups joined"
+}
+
+proc part_copies {} {
+    global joined_copies
+    set sources [lsort -unique [lmap entry $joined_copies {lindex $entry 2}]]
+    foreach source_name $sources {
+        unset_dont_touch [get_nets $source_name]
+    }
+    foreach entry $joined_copies {
+        lassign $entry net_name load_name source_name
+        set load [get_pins $load_name]
+        set source [get_nets $source_name]
+        if {[get_full_name [get_nets -of_objects $load]] ne $source_name} {
+            error "copied input $load_name left $source_name during repair"
+        }
+        disconnect_pin $source $load
+        connect_pin [get_nets $net_name] $load
+    }
+    if {[llength $joined_copies] > 0} {
+        puts "Copied inputs: [llength $joined_copies] loads parted again"
+    }
+    set joined_copies {}
+}
+
+proc time_copies {} {
+    derate_copies
+    join_copies
+}
+
 # Routed metal is extracted and handed to the timer through a SPEF file
 proc routed_parasitics {spef} {
     global platform
@@ -130,7 +185,9 @@ set clock_layers      {M4 M6}
 # routes with a larger one, where the wires are closer to the final ones.
 set setup_margin       10
 set tree_hold_margin   5
-set route_hold_margin  10
+if {![info exists route_hold_margin]} {
+    set route_hold_margin 10
+}
 
 # ------------------------------------------------------------ routing
 # M1 carries the cells' pins and rails, so signal routing starts on M2

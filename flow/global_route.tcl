@@ -11,13 +11,14 @@ file mkdir $results/reports
 pin_access
 global_route -verbose
 read_constraints {estimate_parasitics -global_routing}
-derate_copies
+time_copies
 corner_summary 8_groute_first
 
 # ------------------------------------------------------------ repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+part_copies
 
 # The lane routes globally in under a second, so it is routed afresh after
 # repair, and the overflow reported is that of the routes kept.
@@ -27,6 +28,7 @@ global_route -congestion_report_file $results/reports/8_groute_congestion.rpt -v
 
 # ------------------------------------------------------------ views
 read_constraints {estimate_parasitics -global_routing}
-derate_copies
+time_copies
 stage_reports 8_groute
+part_copies
 save_stage 8_groute

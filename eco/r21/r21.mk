@@ -45,6 +45,22 @@ endif
 r21-src: $(R21_SRC)/designs/rgm_top.json
 
 # ============================================================================
+# Layout inputs
+# ============================================================================
+
+# The lane's input pins that the top drives from one net, from the top's
+# netlist, for the lane's repairs
+R21_COPY_PORTS := $(BUILD)/rgm_lane/copy_ports.tcl
+
+ifeq ($(TOP_RELEASE),2.1)
+$(R21_COPY_PORTS): $(TOP_NETLIST) $(SRC)rtl/rgm_lane.sv scripts/copy_ports.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/copy_ports.py --netlist $(TOP_NETLIST) --block-rtl $(SRC)rtl/rgm_lane.sv --out $@
+
+$(BUILD)/rgm_lane/7_cts.sum $(BUILD)/rgm_lane/8_groute.sum: $(R21_COPY_PORTS)
+endif
+
+# ============================================================================
 # Function
 # ============================================================================
 
