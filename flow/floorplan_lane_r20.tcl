@@ -28,6 +28,11 @@ foreach inst [$block getInsts] {
     set scan_cell_area [expr {$scan_cell_area + $area}]
 }
 
+# Spare islands, where a release places them, count as placed cells
+if {[info exists spare_islands]} {
+    set scan_cell_area [expr {$scan_cell_area + $spare_islands * [spare_island_area]}]
+}
+
 # ------------------------------------------------------------ outline
 set core_area   [expr {$scan_cell_area / $utilization}]
 set core_width  [expr {sqrt($core_area * $aspect_width / $aspect_height)}]

@@ -4,3 +4,38 @@
 
 # Release 2.0's settings, over release 1.1's
 source [file join [file dirname [info script]] rgm_top_r20.tcl]
+
+# ------------------------------------------------------------ spares
+# The lane's island, on a lattice over the band, which holds all of the top's
+# logic. A site that no top register lies near is left out, and one within
+# the halo of a descriptor bank or the PBCH memory moves along its row.
+set spare_prefix  spare_
+set spare_rows    {{SDFHx1_ASAP7_75t_R 1 ICGx2_ASAP7_75t_R 1 TIELOx1_ASAP7_75t_R 1}
+                   {INVx1_ASAP7_75t_R 3 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 2}}
+set spare_tie     TIELOx1_ASAP7_75t_R
+set spare_halo    2.0
+set spare_search  3.0
+
+# clk_core registers of the sequencer and the descriptor buffer within
+# 15 um, the rest within 20. The memory gates stand beside their macros in
+# the bank rows, where no island may stand, and are not held.
+set spare_reach   {{u_seq.* u_sram_desc.*} 15.0 {g_grid*.u_gate.*} -1 {*} 20.0}
+
+set spare_lattice {
+    99.82  {0 2 3 4 5 6 7 8 9 10 13 15 16 17}
+    116.92 {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 16 17}
+    134.01 {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}
+}
+
+proc spare_sites {} {
+    global spare_prefix spare_lattice
+    set sites {}
+    set row 0
+    foreach {y columns} $spare_lattice {
+        foreach column $columns {
+            lappend sites [list ${spare_prefix}c${column}_r${row} [expr {13.46 + 18.284 * $column}] $y]
+        }
+        incr row
+    }
+    return $sites
+}

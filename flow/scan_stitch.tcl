@@ -33,8 +33,12 @@ proc serpentine {items band_height {downward 0}} {
 }
 
 # ------------------------------------------------------------ scan flops
+# Spare flops are clocked by their tie, so they stay off the chains
 set flops {}
 foreach inst [$block getInsts] {
+    if {[info exists spare_prefix] && [string match ${spare_prefix}* [$inst getName]]} {
+        continue
+    }
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lappend flops $inst
     }

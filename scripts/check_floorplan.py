@@ -539,11 +539,103 @@ def check_pin_sides(design, settings, report):
     report.note(f"ports by edge: {dict(sorted(counts.items()))}")
 
 
+# ---------------------------------------------------------------- spares
+
+SPARE_REGISTER = re.compile(r"^(?:SDF|DFF|DHL|DLL|ICG)")
+
+
+def read_lef_pins(paths, names):
+    """Signal pins of the named cells with their directions."""
+    pins = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for block in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            if block.group(1) not in names:
+                continue
+            cell = {}
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", block.group(2), re.S):
+                if re.search(r"USE (POWER|GROUND)", pin.group(2)):
+                    continue
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                cell[pin.group(1)] = direction.group(1) if direction else "INPUT"
+            pins[block.group(1)] = cell
+    return pins
+
+
+def check_spares(design, spares, report, cell_lefs):
+    prefix = spares["prefix"]
+    island = spares["island"]
+    islands = spares["islands"]
+    reach = spares["reach_um"] * design.dbu
+    pins = read_lef_pins(cell_lefs, set(island))
+    for master in island:
+        report.expect(master in pins, f"spare master {master} is in no cell LEF given")
+
+    members = {}
+    for component in design.components.values():
+        match = re.match(rf"^{re.escape(prefix)}(\d+)_", component.name)
+        if match:
+            members.setdefault(int(match.group(1)), []).append(component)
+    counts = {}
+    for component in (c for group in members.values() for c in group):
+        counts[component.master] = counts.get(component.master, 0) + 1
+    report.note(f"spares: {len(members)} islands, " +
+                ", ".join(f"{counts.get(master, 0)} {master}" for master in island))
+    report.expect(sorted(members) == list(range(islands)),
+                  f"spare islands {len(members)} found, {islands} planned")
+    for master, per_island in island.items():
+        report.expect(counts.get(master, 0) == per_island * islands,
+                      f"{counts.get(master, 0)} spare {master}, {per_island * islands} planned")
+
+    # Each cell fixed, its inputs on its island's tie and nothing else connected
+    on_net = {}
+    for net, terms in design.nets.items():
+        for owner, term in terms:
+            on_net[(owner, term)] = net
+    centres = []
+    for index, group in sorted(members.items()):
+        tie_net = f"{prefix}{index}_tie"
+        xs, ys = [], []
+        for component in group:
+            report.expect(component.status == "FIXED",
+                          f"spare {component.name} is {component.status or 'unplaced'}, not FIXED")
+            for pin, direction in pins.get(component.master, {}).items():
+                net = on_net.get((component.name, pin))
+                if direction == "INPUT":
+                    report.expect(net == tie_net, f"spare {component.name}/{pin} is on {net}, not {tie_net}")
+                elif not component.master.startswith("TIE"):
+                    report.expect(net is None, f"spare output {component.name}/{pin} drives {net}")
+            xs.append(component.x)
+            ys.append(component.y)
+        if xs:
+            centres.append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
+
+    # Every register within reach of an island
+    worst = (0.0, "")
+    far = 0
+    for component in design.components.values():
+        if component.name.startswith(prefix) or not SPARE_REGISTER.match(component.master):
+            continue
+        if not centres:
+            break
+        distance = min(abs(component.x - x) + abs(component.y - y) for x, y in centres)
+        if distance > worst[0]:
+            worst = (distance, component.name)
+        if distance > reach:
+            far += 1
+    report.note(f"farthest register from an island: {um(design, worst[0]):.1f} um ({worst[1]}), "
+                f"reach {spares['reach_um']:.1f} um")
+    report.expect(far == 0, f"{far} registers lie farther than {spares['reach_um']:.1f} um from a spare island")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--spares", help="kinds, count and reach of the spare islands")
+    parser.add_argument("--cell-lef", action="append", default=[], help="the kit's cell LEFs, for the spares' pins")
     arguments = parser.parse_args()
 
     with open(arguments.settings) as handle:
@@ -562,6 +654,9 @@ def main():
     else:
         check_lane_pins(design, settings, report)
     check_chains(design, settings, report)
+    if arguments.spares:
+        with open(arguments.spares) as handle:
+            check_spares(design, json.load(handle), report, arguments.cell_lef)
 
     for miss in report.misses:
         print(f"MISS: {miss}")
