@@ -127,6 +127,40 @@ checks-skew-top:
 	$(call flat_check,scripts/clock_skew.tcl,rgm_top,skew,clock skew,$(SKEW_LIMITS))
 
 # ============================================================================
+# scan_en transition at scan flop and clock gate enables
+# ============================================================================
+
+# The shift SDC with scan_en free and timed from the chain budget against
+# clk_scan. Setup is judged at SS and hold at FF. The top's divider gates
+# take scan_mode as test enable, which the shift SDC holds at 1, so they are
+# counted as held and not timed. SCAN_ENABLE_EXTRA_PS adds late delay on
+# scan_en, to see the check fail.
+SCAN_ENABLE_EXTRA_PS ?= 0
+SCAN_ENABLE_LIMITS    = Every SE and TE pin reached by scan_en or held by the mode, setup slack from scan_en at SS and hold slack at FF at least 0 ps
+
+checks-scan-enable-lane checks-scan-enable-top: CHECK_MODES   := shift
+checks-scan-enable-lane checks-scan-enable-top: SETUP_CORNERS := SS
+checks-scan-enable-lane checks-scan-enable-top: HOLD_CORNERS  := FF
+checks-scan-enable-lane checks-scan-enable-top: export SCAN_ENABLE_EXTRA_PS := $(SCAN_ENABLE_EXTRA_PS)
+checks-scan-enable-lane: export SCAN_ENABLE_HELD :=
+checks-scan-enable-top:  export SCAN_ENABLE_HELD := scan_mode
+
+.PHONY: checks-scan-enable checks-scan-enable-lane checks-scan-enable-top
+checks-scan-enable-lane:
+	$(call flat_check,scripts/scan_enable.tcl,rgm_lane,scan_enable,scan enable,$(SCAN_ENABLE_LIMITS))
+
+checks-scan-enable-top:
+	$(call flat_check,scripts/scan_enable.tcl,rgm_top,scan_enable,scan enable,$(SCAN_ENABLE_LIMITS))
+
+# Both levels, the top also after a failing lane
+checks-scan-enable:
+	@status=0; \
+	for target in checks-scan-enable-lane checks-scan-enable-top; do \
+	    $(MAKE) --no-print-directory -f Makefile -f scripts/checks.mk $$target || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
 # SLVT share
 # ============================================================================
 

@@ -88,5 +88,6 @@ early-r21-top: $(BUILD)/rgm_top/synth/rgm_top.v lane-handoff
 # Own checks of release 2.1
 # ============================================================================
 
-# Release 2.0's, on the release 2.1 top
-R21_CHECKS := checks-r20-exception checks-scan-bus
+# Release 2.0's, on the release 2.1 top, and the timing of scan_en at the
+# scan and gate enables of both levels
+R21_CHECKS := checks-r20-exception checks-scan-bus checks-scan-enable-lane checks-scan-enable-top

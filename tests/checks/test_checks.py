@@ -215,6 +215,83 @@ def test_flat_timing_fails_without_parasitics(tmp_path):
 
 
 # ============================================================================
+# scan_en transition
+# ============================================================================
+
+def scan_enable_design(tmp_path, gate_enable="scan_en_buffered"):
+    """A scan flop and a clock gate behind one scan_en buffer."""
+    ports = [("input", "clk_core"), ("input", "scan_en"), ("input", "scan_in"), ("input", "d"),
+             ("output", "q")]
+    cells = [("BUFx2_ASAP7_75t_R", "scan_en_buffer", {"A": "scan_en", "Y": "scan_en_buffered"}),
+             ("SDFHx1_ASAP7_75t_R", "scan_flop", {"CLK": "clk_core", "D": "d", "SE": "scan_en_buffered",
+                                                      "SI": "scan_in", "QN": "held"}),
+             ("ICGx2_ASAP7_75t_R", "clock_gate", {"CLK": "clk_core", "ENA": "d", "SE": gate_enable}),
+             ("BUFx2_ASAP7_75t_R", "output_buffer", {"A": "held", "Y": "q"})]
+
+    (tmp_path / "lane.v").write_text(netlist("rgm_lane", ports, cells))
+    (tmp_path / "lane.spef").write_text(spef("rgm_lane", ports, cells))
+    (tmp_path / "lane.shift.sdc").write_text(
+        "create_clock -name clk_scan -period 1000 [get_ports clk_core]\n"
+        "set_case_analysis 1 [get_ports scan_en]\n"
+        "set scan {-clock clk_scan}\n"
+        "set chain_budget 200\n"
+        "set_input_delay {*}$scan 100 [get_ports {scan_in d}]\n"
+        "set_output_delay {*}$scan 0 [get_ports q]\n")
+    return {"LANE_FINAL": tmp_path / "lane", "LANE_SPEF": tmp_path / "lane.spef",
+            "LANE_MODE_SDC": tmp_path / "lane.MODE.sdc", "CHECK_CORNERS": "SS FF"}
+
+
+def scan_enable_verdict(result, name, corner):
+    lines = [line for line in result.stdout.splitlines()
+             if line.startswith("rgm_lane") and line.split()[2] == corner and line[21:].startswith(name)]
+    assert len(lines) == 1, result.stdout + result.stderr
+    return lines[0].split()[-1]
+
+
+def test_scan_enable_meets_a_slow_shift_clock(tmp_path):
+    result = make(tmp_path, "checks-scan-enable-lane", **scan_enable_design(tmp_path))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert scan_enable_verdict(result, "scan flop SE setup wns", "SS") == "pass"
+    assert scan_enable_verdict(result, "clock gate TE hold wns", "FF") == "pass"
+    assert scan_enable_verdict(result, "clock gate TE setup wns", "FF") == "info"
+    assert "scan enable rgm_lane: PASS" in result.stdout
+
+
+def test_scan_enable_late_past_the_next_edge_fails_setup(tmp_path):
+    result = make(tmp_path, "checks-scan-enable-lane", **scan_enable_design(tmp_path), SCAN_ENABLE_EXTRA_PS=900)
+    assert result.returncode != 0
+    for kind in ("scan flop SE", "clock gate TE"):
+        assert scan_enable_verdict(result, f"{kind} setup wns", "SS") == "miss"
+        assert scan_enable_verdict(result, f"{kind} hold wns", "FF") == "pass"
+    assert "scan enable rgm_lane shift SS: FAIL" in result.stdout
+    assert "scan enable rgm_lane shift FF: PASS" in result.stdout
+
+
+def test_scan_enable_refuses_an_earlier_budget(tmp_path):
+    result = make(tmp_path, "checks-scan-enable-lane", **scan_enable_design(tmp_path), SCAN_ENABLE_EXTRA_PS=-100)
+    assert result.returncode != 0
+    assert "must be 0 or more" in result.stdout
+    assert "PASS" not in result.stdout
+
+
+def test_gate_enable_off_scan_en_fails(tmp_path):
+    result = make(tmp_path, "checks-scan-enable-lane", **scan_enable_design(tmp_path, gate_enable="d"))
+    assert result.returncode != 0
+    assert scan_enable_verdict(result, "clock gate TE reached by neither", "SS") == "miss"
+    assert "lost     clock_gate/SE" in result.stdout
+
+
+def test_scan_enable_fails_without_a_chain_budget(tmp_path):
+    variables = scan_enable_design(tmp_path)
+    sdc = tmp_path / "lane.shift.sdc"
+    sdc.write_text(sdc.read_text().replace("set chain_budget 200\n", ""))
+    result = make(tmp_path, "checks-scan-enable-lane", **variables)
+    assert result.returncode != 0
+    assert "sets no chain_budget" in result.stdout
+    assert "PASS" not in result.stdout
+
+
+# ============================================================================
 # Clock skew
 # ============================================================================
 
