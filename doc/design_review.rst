@@ -682,10 +682,14 @@ needed one.
        capture edge.
      - serious
      - The modes hold ``scan_en`` by case analysis, so its own transition
-       is timed in neither, as for the scan flops' enables since release
-       1.1. It is left to the tester's slow ``scan_en``.
-     - Not covered.
-     - open
+       is timed in neither. An own check takes that case analysis off the
+       shift constraints and times ``scan_en`` from the chain budget at
+       every scan flop SE and gate TE pin of both levels, with capture at
+       the next clk_scan edge.
+     - Own scan enable check (Run records, "Release 2.0 scan_en
+       transition"): every pin reached, top setup +6,005.2 ps at SS and
+       hold +89.0 ps at FF.
+     - passes
    * - G13
      - Coverage of the gated flops' D logic in capture depends on a test
        model of the gate.

@@ -539,9 +539,10 @@ mean.
 * The macros' figures rest on typical-only views that charge a clock pin at
   every edge; a compiled macro's idle edges draw less, so the memories'
   saving is an estimate and an upper bound.
-* The timing of ``scan_en``'s own transition at the gates' test enables,
-  and the fault coverage of the gated flops, are not checked (design
-  review G12 and G13).
+* The fault coverage of the gated flops is not checked (design review
+  G13). The timing of ``scan_en``'s own transition at the gates' test
+  enables is checked since (Run records, "Release 2.0 scan_en
+  transition").
 * Mutants 6 and 16 of the lane's draw are taken as equivalent without a
   finished proof, and mutant 21 is unreached (section 8).
 * The sign-off command's timer has no term for inputs that switch
