@@ -34,6 +34,7 @@ corner_summary 7_cts_tree
 # ------------------------------------------------------------ repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+part_copies
 repair_timing -hold -hold_margin $tree_hold_margin
 detailed_placement
 check_placement -verbose

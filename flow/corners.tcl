@@ -97,15 +97,19 @@ proc derate_copies {} {
 }
 
 # A level that knows how its ports are driven from above (copy_ports_file,
-# groups of input pins on one net of the parent) times its repairs so: the
-# loads of each group's other pins move to the first pin's net, so that the
-# timer sees the copies as one signal exactly where it would at the parent.
-# They move back before the database is saved.
+# from the parent's netlist) meets its setup as the parent's timer will read
+# it. The loads of each group of pins on one net of the parent move to the
+# first pin's net, and the pins that the parent ties are held at their
+# constants, so that the timer adds its term for inputs that switch together
+# exactly where it does at the parent. Hold is repaired with the level's own
+# pins, since a held pin would hide the hold paths from it, and the loads
+# move back before the database is saved.
 set joined_copies {}
+set held_copies   {}
 
 proc join_copies {} {
-    global copy_ports_file joined_copies
-    if {![info exists copy_ports_file] || [llength $joined_copies] > 0} {
+    global copy_ports_file joined_copies held_copies
+    if {![info exists copy_ports_file] || [llength $joined_copies] + [llength $held_copies] > 0} {
         return
     }
     source $copy_ports_file
@@ -121,11 +125,19 @@ proc join_copies {} {
         }
         set_dont_touch $source
     }
-    puts "Copied inputs: [llength $joined_copies] loads of [llength $copy_ports] groups joined"
+    foreach {port value} $copy_constants {
+        set_case_analysis $value [get_ports $port]
+        lappend held_copies $port
+    }
+    puts "Copied inputs: [llength $joined_copies] loads of [llength $copy_ports] groups joined,\
+        [llength $held_copies] tied pins held"
 }
 
 proc part_copies {} {
-    global joined_copies
+    global joined_copies held_copies
+    foreach port $held_copies {
+        unset_case_analysis [get_ports $port]
+    }
     set sources [lsort -unique [lmap entry $joined_copies {lindex $entry 2}]]
     foreach source_name $sources {
         unset_dont_touch [get_nets $source_name]
@@ -140,10 +152,11 @@ proc part_copies {} {
         disconnect_pin $source $load
         connect_pin [get_nets $net_name] $load
     }
-    if {[llength $joined_copies] > 0} {
-        puts "Copied inputs: [llength $joined_copies] loads parted again"
+    if {[llength $joined_copies] + [llength $held_copies] > 0} {
+        puts "Copied inputs: [llength $joined_copies] loads parted again, [llength $held_copies] pins free"
     }
     set joined_copies {}
+    set held_copies {}
 }
 
 proc time_copies {} {

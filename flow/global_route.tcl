@@ -17,8 +17,8 @@ corner_summary 8_groute_first
 # ------------------------------------------------------------ repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
 part_copies
+repair_timing -hold -hold_margin $route_hold_margin
 
 # The lane routes globally in under a second, so it is routed afresh after
 # repair, and the overflow reported is that of the routes kept.

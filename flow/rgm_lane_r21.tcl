@@ -27,7 +27,7 @@ set spare_rows    {{SDFHx1_ASAP7_75t_R 1 ICGx2_ASAP7_75t_R 1 TIELOx1_ASAP7_75t_R
 set spare_tie     TIELOx1_ASAP7_75t_R
 set spare_halo    0.0
 set spare_search  3.0
-set spare_reach   {{*} 15.0}
+set spare_reach   {{*} 14.4}
 
 # 4 columns by 6 rows, each centre on the boundary of rows 24 + 49 j and 25 + 49 j
 set spare_columns 4

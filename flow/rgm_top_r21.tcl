@@ -17,23 +17,27 @@ set spare_halo    2.0
 set spare_search  3.0
 
 # clk_core registers of the sequencer and the descriptor buffer within
-# 15 um, the rest within 20. The memory gates stand beside their macros in
+# 14.4 um, the rest within 20. The memory gates stand beside their macros in
 # the bank rows, where no island may stand, and are not held.
-set spare_reach   {{u_seq.* u_sram_desc.*} 15.0 {g_grid*.u_gate.*} -1 {*} 20.0}
+set spare_reach   {{u_seq.* u_sram_desc.*} 14.4 {g_grid*.u_gate.*} -1 {*} 20.0}
 
+# Rows of the lattice: centre y, column offset in pitches, and columns. The
+# fourth row stands between the second and third, half a pitch over, where
+# the sequencer's clk_core registers lie.
 set spare_lattice {
-    99.82  {0 2 3 4 5 6 7 8 9 10 13 15 16 17}
-    116.92 {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 16 17}
-    134.01 {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}
+    99.82  0.0 {0 2 3 4 5 6 7 8 9 10 13 15 16 17}
+    116.92 0.0 {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 16 17}
+    134.01 0.0 {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}
+    125.55 0.5 {1 2 3 4 5 6 7 8}
 }
 
 proc spare_sites {} {
     global spare_prefix spare_lattice
     set sites {}
     set row 0
-    foreach {y columns} $spare_lattice {
+    foreach {y offset columns} $spare_lattice {
         foreach column $columns {
-            lappend sites [list ${spare_prefix}c${column}_r${row} [expr {13.46 + 18.284 * $column}] $y]
+            lappend sites [list ${spare_prefix}c${column}_r${row} [expr {13.46 + 18.284 * ($column + $offset)}] $y]
         }
         incr row
     }

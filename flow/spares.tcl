@@ -169,7 +169,7 @@ proc spare_island {name centre obstacles search} {
             $inst setPlacementStatus FIRM
             incr x [$master getWidth]
             foreach iterm [$inst getITerms] {
-                if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+                if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm isInputSignal]} {
                     $iterm connect $tie_net
                 }
             }

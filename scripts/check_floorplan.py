@@ -283,9 +283,12 @@ def trace_chain(design, start_net, end_port):
     return flops, False
 
 
-def check_chains(design, settings, report):
+def check_chains(design, settings, report, spare_prefix=None):
     chains = settings.get("chain_ids", list(range(settings["scan_chains"])))
     scan_flops = {name for name, component in design.components.items() if component.master.startswith("SDFH")}
+    # Spare flops are clocked by their tie and stay off the chains
+    spare_flops = {name for name in scan_flops if spare_prefix and name.startswith(spare_prefix)}
+    scan_flops -= spare_flops
     stitched = set()
     lengths = []
     for chain in chains:
@@ -305,6 +308,8 @@ def check_chains(design, settings, report):
     report.expect(len(lengths) == len(chains), f"{len(lengths)} chains found, {len(chains)} expected")
     missing = scan_flops - stitched
     report.expect(not missing, f"{len(missing)} scan flops on no chain, first: {sorted(missing)[:5]}")
+    chained_spares = spare_flops & stitched
+    report.expect(not chained_spares, f"{len(chained_spares)} spare flops on a chain, first: {sorted(chained_spares)[:5]}")
     report.note(f"chains {chains} hold {lengths} flops, {len(scan_flops)} scan flops in all")
 
 
@@ -545,14 +550,17 @@ SPARE_REGISTER = re.compile(r"^(?:SDF|DFF|DHL|DLL|ICG)")
 
 
 def read_lef_pins(paths, names):
-    """Signal pins of the named cells with their directions."""
+    """Signal pins of the named cells with their directions, and the cells' widths."""
     pins = {}
+    widths = {}
     for path in paths:
         with open(path) as handle:
             text = handle.read()
         for block in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
             if block.group(1) not in names:
                 continue
+            size = re.search(r"SIZE ([\d.]+) BY", block.group(2))
+            widths[block.group(1)] = float(size.group(1)) if size else 0.0
             cell = {}
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", block.group(2), re.S):
                 if re.search(r"USE (POWER|GROUND)", pin.group(2)):
@@ -560,30 +568,28 @@ def read_lef_pins(paths, names):
                 direction = re.search(r"DIRECTION (\w+)", pin.group(2))
                 cell[pin.group(1)] = direction.group(1) if direction else "INPUT"
             pins[block.group(1)] = cell
-    return pins
+    return pins, widths
 
 
 def check_spares(design, spares, report, cell_lefs):
     prefix = spares["prefix"]
     island = spares["island"]
     islands = spares["islands"]
-    reach = spares["reach_um"] * design.dbu
-    pins = read_lef_pins(cell_lefs, set(island))
+    pins, widths = read_lef_pins(cell_lefs, set(island))
     for master in island:
         report.expect(master in pins, f"spare master {master} is in no cell LEF given")
 
     members = {}
     for component in design.components.values():
-        match = re.match(rf"^{re.escape(prefix)}(\d+)_", component.name)
+        match = re.match(rf"^{re.escape(prefix)}(c\d+_r\d+)_", component.name)
         if match:
-            members.setdefault(int(match.group(1)), []).append(component)
+            members.setdefault(match.group(1), []).append(component)
     counts = {}
     for component in (c for group in members.values() for c in group):
         counts[component.master] = counts.get(component.master, 0) + 1
     report.note(f"spares: {len(members)} islands, " +
                 ", ".join(f"{counts.get(master, 0)} {master}" for master in island))
-    report.expect(sorted(members) == list(range(islands)),
-                  f"spare islands {len(members)} found, {islands} planned")
+    report.expect(len(members) == islands, f"spare islands {len(members)} found, {islands} planned")
     for master, per_island in island.items():
         report.expect(counts.get(master, 0) == per_island * islands,
                       f"{counts.get(master, 0)} spare {master}, {per_island * islands} planned")
@@ -596,6 +602,8 @@ def check_spares(design, spares, report, cell_lefs):
     centres = []
     for index, group in sorted(members.items()):
         tie_net = f"{prefix}{index}_tie"
+        report.expect(len(group) == sum(island.values()),
+                      f"spare island {prefix}{index} holds {len(group)} cells, not {sum(island.values())}")
         xs, ys = [], []
         for component in group:
             report.expect(component.status == "FIXED",
@@ -606,27 +614,45 @@ def check_spares(design, spares, report, cell_lefs):
                     report.expect(net == tie_net, f"spare {component.name}/{pin} is on {net}, not {tie_net}")
                 elif not component.master.startswith("TIE"):
                     report.expect(net is None, f"spare output {component.name}/{pin} drives {net}")
-            xs.append(component.x)
-            ys.append(component.y)
+            xs += [component.x, component.x + round(widths.get(component.master, 0.0) * design.dbu)]
+            ys += [component.y, component.y + round(0.27 * design.dbu)]
         if xs:
             centres.append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
 
-    # Every register within reach of an island
-    worst = (0.0, "")
-    far = 0
+    # Every register and clock gate within the reach of its rule, the first
+    # rule whose pattern matches its name. A negative reach holds nothing.
+    rules = [(rule["patterns"], rule["um"]) for rule in spares["reach"]]
+    worst = {}
+    far = {}
     for component in design.components.values():
         if component.name.startswith(prefix) or not SPARE_REGISTER.match(component.master):
             continue
-        if not centres:
-            break
-        distance = min(abs(component.x - x) + abs(component.y - y) for x, y in centres)
-        if distance > worst[0]:
-            worst = (distance, component.name)
-        if distance > reach:
-            far += 1
-    report.note(f"farthest register from an island: {um(design, worst[0]):.1f} um ({worst[1]}), "
-                f"reach {spares['reach_um']:.1f} um")
-    report.expect(far == 0, f"{far} registers lie farther than {spares['reach_um']:.1f} um from a spare island")
+        rule = next((index for index, (patterns, _) in enumerate(rules)
+                     if any(fnmatch.fnmatchcase(component.name, pattern) for pattern in patterns)), None)
+        if rule is None:
+            report.expect(False, f"{component.name} matches no reach rule")
+            continue
+        if rules[rule][1] < 0 or not centres:
+            worst.setdefault(rule, (0.0, "", 0))
+            worst[rule] = (worst[rule][0], worst[rule][1], worst[rule][2] + 1)
+            continue
+        distance = um(design, min(abs(component.x - x) + abs(component.y - y) for x, y in centres))
+        count = worst.get(rule, (0.0, "", 0))[2] + 1
+        if distance >= worst.get(rule, (-1.0, "", 0))[0]:
+            worst[rule] = (distance, component.name, count)
+        else:
+            worst[rule] = (worst[rule][0], worst[rule][1], count)
+        if distance > rules[rule][1]:
+            far[rule] = far.get(rule, 0) + 1
+    for index, (patterns, limit) in enumerate(rules):
+        distance, name, count = worst.get(index, (0.0, "", 0))
+        label = " ".join(patterns)
+        if limit < 0:
+            report.note(f"reach of {label}: {count} registers not held")
+            continue
+        report.note(f"reach of {label}: {count} registers, farthest {distance:.1f} um ({name}), limit {limit:.1f} um")
+        report.expect(far.get(index, 0) == 0,
+                      f"{far.get(index, 0)} registers of {label} lie farther than {limit:.1f} um from a spare island")
 
 
 def main():
@@ -653,10 +679,13 @@ def main():
             check_pin_sides(design, settings, report)
     else:
         check_lane_pins(design, settings, report)
-    check_chains(design, settings, report)
+    spares = None
     if arguments.spares:
         with open(arguments.spares) as handle:
-            check_spares(design, json.load(handle), report, arguments.cell_lef)
+            spares = json.load(handle)
+    check_chains(design, settings, report, spares["prefix"] if spares else None)
+    if spares:
+        check_spares(design, spares, report, arguments.cell_lef)
 
     for miss in report.misses:
         print(f"MISS: {miss}")

@@ -226,11 +226,15 @@ checks-xcheck:
 # ============================================================================
 
 .PHONY: checks-floorplan-lane checks-floorplan-top
+# A release with spare islands sets FLOORPLAN_SPARES_<level> to the check's
+# spares arguments
 checks-floorplan-lane:
-	@$(PYTHON) scripts/check_floorplan.py --def $(LANE_FINAL).def --settings $(BUILD)/rgm_lane/floorplan.json
+	@$(PYTHON) scripts/check_floorplan.py --def $(LANE_FINAL).def --settings $(BUILD)/rgm_lane/floorplan.json \
+	    $(FLOORPLAN_SPARES_rgm_lane)
 
 checks-floorplan-top:
-	@$(PYTHON) scripts/check_floorplan.py --def $(TOP_FINAL).def --settings $(BUILD)/rgm_top/floorplan.json
+	@$(PYTHON) scripts/check_floorplan.py --def $(TOP_FINAL).def --settings $(BUILD)/rgm_top/floorplan.json \
+	    $(FLOORPLAN_SPARES_rgm_top)
 
 # ============================================================================
 # All checks

@@ -58,6 +58,9 @@ $(R21_COPY_PORTS): $(TOP_NETLIST) $(SRC)rtl/rgm_lane.sv scripts/copy_ports.py
 	$(PYTHON) scripts/copy_ports.py --netlist $(TOP_NETLIST) --block-rtl $(SRC)rtl/rgm_lane.sv --out $@
 
 $(BUILD)/rgm_lane/7_cts.sum $(BUILD)/rgm_lane/8_groute.sum: $(R21_COPY_PORTS)
+
+# The spare islands are placed with each level's floorplan
+$(BUILD)/rgm_lane/1_floorplan.sum $(BUILD)/rgm_top/1_floorplan.sum: $(FLOW_DIR)/spares.tcl
 endif
 
 # ============================================================================
@@ -87,6 +90,12 @@ early-r21-top: $(BUILD)/rgm_top/synth/rgm_top.v lane-handoff
 # ============================================================================
 # Own checks of release 2.1
 # ============================================================================
+
+# The floorplan check holds the spare islands of each level
+ifeq ($(TOP_RELEASE),2.1)
+FLOORPLAN_SPARES_rgm_lane = --spares $(BUILD)/rgm_lane/spares.json $(addprefix --cell-lef ,$(CELL_LEFS))
+FLOORPLAN_SPARES_rgm_top  = --spares $(BUILD)/rgm_top/spares.json $(addprefix --cell-lef ,$(CELL_LEFS))
+endif
 
 # Release 2.0's, on the release 2.1 top, and the timing of scan_en at the
 # scan and gate enables of both levels

@@ -347,3 +347,106 @@ def test_pairs_small_macro_outside_band_fails(tmp_path):
     result = run_top(tmp_path, (die, placements), top_settings(tmp_path, "pairs"))
     assert result.returncode == 1
     assert "u_pbch lies outside the band" in result.stdout
+
+
+# ---------------------------------------------------------------- spares
+
+SPARE_ISLAND = {"SDFHx1_ASAP7_75t_R": 1, "INVx1_ASAP7_75t_R": 2, "TIELOx1_ASAP7_75t_R": 1}
+SPARE_PINS = {"SDFHx1_ASAP7_75t_R": {"D": "INPUT", "SI": "INPUT", "SE": "INPUT", "CLK": "INPUT", "QN": "OUTPUT"},
+              "INVx1_ASAP7_75t_R": {"A": "INPUT", "Y": "OUTPUT"},
+              "TIELOx1_ASAP7_75t_R": {"L": "OUTPUT"}}
+SPARE_WIDTHS = {"SDFHx1_ASAP7_75t_R": 1.35, "INVx1_ASAP7_75t_R": 0.162, "TIELOx1_ASAP7_75t_R": 0.162}
+
+
+def cell_lef(tmp_path):
+    text = ""
+    for name, pins in SPARE_PINS.items():
+        text += f"MACRO {name}\n  CLASS CORE ;\n  SIZE {SPARE_WIDTHS[name]:.3f} BY 0.270 ;\n"
+        for pin, direction in pins.items():
+            text += f"  PIN {pin}\n    DIRECTION {direction} ;\n    USE SIGNAL ;\n  END {pin}\n"
+        text += f"END {name}\n"
+    path = tmp_path / "cells.lef"
+    path.write_text(text)
+    return str(path)
+
+
+def spare_lines(index, x, y, status="FIXED", skip_pin=None):
+    """Components and the tie net of one island at (x, y) in dbu"""
+    name = f"spare_c{index}_r0"
+    components = []
+    loads = []
+    offset = 0
+    for master, count in SPARE_ISLAND.items():
+        for number in range(count):
+            cell = f"{name}_{master.split('x')[0].lower()}{number}"
+            components.append(f"    - {cell} {master} + {status} ( {x + offset} {y} ) N ;")
+            offset += round(SPARE_WIDTHS[master] * 1000)
+            for pin, direction in SPARE_PINS[master].items():
+                if (direction == "INPUT" and pin != skip_pin) or master.startswith("TIE"):
+                    loads.append(f"( {cell} {pin} )")
+    net = f"    - {name}_tie {' '.join(loads)} + USE SIGNAL ;"
+    return components, [net]
+
+
+def spares_def(islands, register_at=(5000, 5000), **options):
+    text = lane_def(good_pins())
+    components, nets = [], []
+    for index, (x, y) in enumerate(islands):
+        more_components, more_nets = spare_lines(index, x, y, **options)
+        components += more_components
+        nets += more_nets
+    count = int(text.split("COMPONENTS ")[1].split(" ;")[0])
+    text = text.replace(f"COMPONENTS {count} ;", f"COMPONENTS {count + len(components)} ;\n" + "\n".join(components))
+    net_count = int(text.split("\nNETS ")[1].split(" ;")[0])
+    text = text.replace(f"\nNETS {net_count} ;", f"\nNETS {net_count + len(nets)} ;\n" + "\n".join(nets))
+    return text
+
+
+def spares_settings(islands=2, reach=10.0):
+    return {"level": "rgm_lane", "prefix": "spare_", "islands": islands, "island": SPARE_ISLAND,
+            "island_area_um2": 0.6, "reach": [{"patterns": ["*"], "um": reach}]}
+
+
+def run_spares_check(tmp_path, def_text, spares):
+    spares_path = tmp_path / "spares.json"
+    spares_path.write_text(json.dumps(spares))
+    def_path = tmp_path / "placed.def"
+    settings_path = tmp_path / "floorplan.json"
+    def_path.write_text(def_text)
+    settings_path.write_text(json.dumps(settings()))
+    return subprocess.run([sys.executable, str(SCRIPT), "--def", str(def_path), "--settings", str(settings_path),
+                           "--spares", str(spares_path), "--cell-lef", cell_lef(tmp_path)],
+                          capture_output=True, text=True)
+
+
+ISLANDS = [(4000, 6000), (14000, 20000)]
+
+
+def test_good_spares_pass(tmp_path):
+    result = run_spares_check(tmp_path, spares_def(ISLANDS), spares_settings())
+    assert result.returncode == 0, result.stdout
+    assert "spares: 2 islands" in result.stdout
+
+
+def test_missing_island_fails(tmp_path):
+    result = run_spares_check(tmp_path, spares_def(ISLANDS[:1]), spares_settings())
+    assert result.returncode == 1
+    assert "spare islands 1 found, 2 planned" in result.stdout
+
+
+def test_floating_spare_input_fails(tmp_path):
+    result = run_spares_check(tmp_path, spares_def(ISLANDS, skip_pin="CLK"), spares_settings())
+    assert result.returncode == 1
+    assert "CLK is on None, not spare_c0_r0_tie" in result.stdout
+
+
+def test_placed_spare_fails(tmp_path):
+    result = run_spares_check(tmp_path, spares_def(ISLANDS, status="PLACED"), spares_settings())
+    assert result.returncode == 1
+    assert "is PLACED, not FIXED" in result.stdout
+
+
+def test_register_out_of_reach_fails(tmp_path):
+    result = run_spares_check(tmp_path, spares_def(ISLANDS), spares_settings(reach=1.0))
+    assert result.returncode == 1
+    assert "lie farther than 1.0 um" in result.stdout
