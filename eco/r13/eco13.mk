@@ -246,6 +246,48 @@ power-breakdown:
 	    $(foreach corner,$(POWER_CORNERS),--block rgm_lane.$(corner)=$(POWER_DIR)/rgm_lane_$(corner)_0.tsv) \
 	    --out $(POWER_DIR)/rgm_top_groups.csv
 
+# ------------------------------------------------------------ leakage
+# Leakage of each routed level by group and threshold voltage, from leakage
+# sessions of their own at each corner, so no sign-off run is needed. No
+# workload is read, and the figures are therefore lower than those of
+# power-breakdown. LEAKAGE_AGAINST names an earlier build's power folder,
+# whose tables give the change (e.g. build/r11/power).
+LEAKAGE_AGAINST ?=
+POWER_TOP_SPEF   = $(dir $(POWER_TOP_ODB))reports/9_route.spef
+
+# $(call leakage_sessions,LEVEL,RESULTS,ODB,SPEF,SDC): one session a corner
+define leakage_sessions
+	@mkdir -p $(POWER_DIR)
+	@for corner in $(POWER_CORNERS); do \
+	    out=$(POWER_DIR)/$(1)_leakage_$$corner.tsv; \
+	    ( LEVEL=$(1) RESULTS=$(2) LANE_VIEWS=$(LANE_VIEWS) CORNER=$$corner LEAKAGE_ODB=$(3) \
+	        LEAKAGE_SPEF=$(4) SDC=$(5) LEAKAGE_OUT=$$out \
+	        $(call pnr_stage,$(FLOW_DIR)/leakage_report.tcl,$${out%.tsv}.log) \
+	        || { tail -25 $${out%.tsv}.log; exit 1; } ) & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+endef
+
+leakage_against = $(if $(LEAKAGE_AGAINST),--against $(LEAKAGE_AGAINST)/$(1).csv)
+
+.PHONY: leakage-breakdown
+leakage-breakdown: PNR_THREADS = 1
+leakage-breakdown:
+	$(call leakage_sessions,rgm_lane,$(LANE),$(LANE)/9_route.odb,$(LANE)/reports/9_route.spef,$(LANE_VIEWS)/rgm_lane.func.sdc)
+	$(call leakage_sessions,rgm_top,$(dir $(POWER_TOP_ODB)),$(POWER_TOP_ODB),$(POWER_TOP_SPEF),$(POWER_TOP_SDC))
+	$(PYTHON) scripts/leakage_breakdown.py --level rgm_lane \
+	    $(foreach corner,$(POWER_CORNERS),--corner $(corner)=$(POWER_DIR)/rgm_lane_leakage_$(corner).tsv) \
+	    --placed $(LANE)/6_place.v $(call leakage_against,rgm_lane_leakage) --out $(POWER_DIR)/rgm_lane_leakage.csv
+	$(PYTHON) scripts/leakage_breakdown.py --level rgm_top \
+	    $(foreach corner,$(POWER_CORNERS),--corner $(corner)=$(POWER_DIR)/rgm_top_leakage_$(corner).tsv) \
+	    --placed $(TOP)/6_place.v $(call leakage_against,rgm_top_leakage) --out $(POWER_DIR)/rgm_top_leakage.csv
+	$(PYTHON) scripts/leakage_breakdown.py --level rgm_top --whole \
+	    $(foreach corner,$(POWER_CORNERS),--corner $(corner)=$(POWER_DIR)/rgm_top_leakage_$(corner).tsv) \
+	    $(foreach corner,$(POWER_CORNERS),--block rgm_lane.$(corner)=$(POWER_DIR)/rgm_lane_leakage_$(corner).tsv) \
+	    --placed $(TOP)/6_place.v $(call leakage_against,rgm_top_whole_leakage) \
+	    --out $(POWER_DIR)/rgm_top_whole_leakage.csv
+
 # The plan applied in memory to release 1.2's routed top, on release 1.2's
 # run of record, for the predicted power of release 1.3
 .PHONY: eco13-predict
