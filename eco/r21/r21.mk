@@ -9,10 +9,14 @@ R21_SRC        := $(BUILD)/src
 R21_FILES      := $(shell find eco/r21/tb eco/r21/tests -type f 2>/dev/null)
 R21_FUNCTION    = signoff run -D build=$(BUILD)
 
-# The lane bench's generator and its arguments
+# The lane bench's generator and its arguments. The late pair is left out,
+# because every mutant that it caught in release 2.0's bench was caught in
+# the same run by lane 0's reference and the drop pair. The cplane run is
+# left out of rgm_lane.json.in for the same reason: workload and resets
+# catch every mutant that it catches.
 R21_LANE_REFERENCE   := eco/r21/lane_reference.py
 R21_LANE_BENCH_FLAGS ?=
-R21_LANE_BENCH_ARGS  := --late-cycles $(R20_LATE_CYCLES) --drop-every $(R20_DROP_EVERY) $(R21_LANE_BENCH_FLAGS)
+R21_LANE_BENCH_ARGS  := --drop-every $(R20_DROP_EVERY) $(R21_LANE_BENCH_FLAGS)
 
 ifeq ($(TOP_RELEASE),2.1)
 $(BUILD)/lane_bench.args: FORCE

@@ -63,7 +63,6 @@
     "plusargs": [
       "+test=workload +weight_sets=7 +cases=@SRC@/tests/cases/",
       "+test=resets +weight_sets=7 +cases=@SRC@/tests/cases/",
-      "+test=cplane +weight_sets=7 +cases=@SRC@/tests/cases/",
       "+test=irq +weight_sets=7 +cases=@SRC@/tests/cases/"
     ]
   },
