@@ -30,6 +30,10 @@ STAGES       := 1_floorplan 2_grid 3_scan 4_global 5_stitch 6_place
 # second session of the routing stage
 ROUTE_HOLD   := $(if $(filter r20 r21,$(VARIANT_TAG)),$(call variant_script,route_hold.tcl))
 
+# Release 2.1 swaps routed cells to higher Vt where slack allows, in a third
+# session of the routing stage
+ROUTE_VT     := $(if $(filter r21,$(VARIANT_TAG)),$(FLOW_DIR)/route_vt_r21.tcl)
+
 # ------------------------------------------------------------ stage inputs
 # A stage is redone only when the content of its inputs changes. Each stage
 # has a .sum file, rewritten only when the hash of its inputs differs, and

@@ -44,3 +44,7 @@ proc spare_sites {} {
     }
     return $sites
 }
+
+# ------------------------------------------------------------ routed Vt recovery
+# Setup kept at SS by a routed cell swapped to a higher Vt, in the top's view
+set vt_setup_margin 15.0

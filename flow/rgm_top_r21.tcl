@@ -28,7 +28,7 @@ set spare_lattice {
     99.82  0.0 {0 2 3 4 5 6 7 8 9 10 13 15 16 17}
     116.92 0.0 {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 16 17}
     134.01 0.0 {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}
-    125.55 0.5 {1 2 3 4 5 6 7 8}
+    125.55 0.5 {1 2 3 4 5 6 7}
 }
 
 proc spare_sites {} {
@@ -43,3 +43,15 @@ proc spare_sites {} {
     }
     return $sites
 }
+
+# ------------------------------------------------------------ clock tree
+# Release 2.0's tree builder put the even lanes' bank 2 gates, whose macro
+# pins face a pin gap without rows, on branches up to four levels deeper
+# than the other memory gates, so their macros were clocked 36 to 63 ps
+# after the mean. A skew limit on the trees makes it balance them.
+set clock_tree_options {-max_skew 20}
+
+# ------------------------------------------------------------ routed Vt recovery
+# The top's session times the lanes by their views, and flat timing reads
+# paths into them a few ps worse, so it keeps more
+set vt_setup_margin 30.0

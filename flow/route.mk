@@ -29,11 +29,12 @@ $(LANE)/8_groute.odb: $(LANE)/8_groute.sum
 	$(call run_stage,rgm_lane,global_route.tcl,8_groute,$(LANE_NETLIST),$(LANE_SDC))
 
 # The routed DEF and netlist are written with the database
-$(LANE)/9_route.sum: $(LANE)/8_groute.odb $(LANE_SDC) $(ROUTE_COMMON) $(call variant_script,detail_route.tcl) $(ROUTE_HOLD) FORCE
+$(LANE)/9_route.sum: $(LANE)/8_groute.odb $(LANE_SDC) $(ROUTE_COMMON) $(call variant_script,detail_route.tcl) $(ROUTE_HOLD) $(ROUTE_VT) FORCE
 	$(stage_sum)
 $(LANE)/9_route.odb: $(LANE)/9_route.sum
 	$(call run_stage,rgm_lane,detail_route.tcl,9_route,$(LANE_NETLIST),$(LANE_SDC))
 	$(if $(ROUTE_HOLD),$(call run_stage,rgm_lane,$(notdir $(ROUTE_HOLD)),9_route_hold,$(LANE_NETLIST),$(LANE_SDC)))
+	$(if $(ROUTE_VT),$(call run_stage,rgm_lane,$(notdir $(ROUTE_VT)),9_route_vt,$(LANE_NETLIST),$(LANE_SDC)))
 $(LANE)/9_route.def $(LANE)/9_route.v: $(LANE)/9_route.odb
 
 # ------------------------------------------------------------ stage 10: GDS

@@ -34,11 +34,12 @@ $(TOP)/8_groute.odb: $(TOP)/8_groute.sum
 	$(call run_stage,rgm_top,top_shift_hold.tcl,8_groute_shift,$(TOP_NETLIST),$(TOP_SDC))
 
 # The routed DEF and netlist are written with the database
-$(TOP)/9_route.sum: $(TOP)/8_groute.odb $(TOP_SDC) $(TOP_ROUTE_COMMON) $(call variant_script,top_detail_route.tcl) $(ROUTE_HOLD) FORCE
+$(TOP)/9_route.sum: $(TOP)/8_groute.odb $(TOP_SDC) $(TOP_ROUTE_COMMON) $(call variant_script,top_detail_route.tcl) $(ROUTE_HOLD) $(ROUTE_VT) FORCE
 	$(stage_sum)
 $(TOP)/9_route.odb: $(TOP)/9_route.sum
 	$(call run_stage,rgm_top,top_detail_route.tcl,9_route,$(TOP_NETLIST),$(TOP_SDC))
 	$(if $(ROUTE_HOLD),$(call run_stage,rgm_top,$(notdir $(ROUTE_HOLD)),9_route_hold,$(TOP_NETLIST),$(TOP_SDC)))
+	$(if $(ROUTE_VT),$(call run_stage,rgm_top,$(notdir $(ROUTE_VT)),9_route_vt,$(TOP_NETLIST),$(TOP_SDC)))
 $(TOP)/9_route.def $(TOP)/9_route.v: $(TOP)/9_route.odb
 
 # ------------------------------------------------------------ stage 10: GDS

@@ -149,8 +149,9 @@ foreach clock {clk_fh clk_div2 clk_div4} {
 
 # ------------------------------------------------------------ trees
 set_wire_rc -clock -layer $clock_wire_layer
+# A release may give the tree builder more options (clock_tree_options)
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -clk_nets [concat $lane_net [dict values $roots]]
+    -clk_nets [concat $lane_net [dict values $roots]] {*}[expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement

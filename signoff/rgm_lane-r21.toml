@@ -123,3 +123,23 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# ============================================================================
+# Release 2.1 goals
+# ============================================================================
+
+# Derived in the run records ("Release 2.1 spare cells", section 2) from
+# release 2.0's run of record before the first sign-off of a release 2.1
+# layout: 5.587 mW less about half of the 0.124 mW that the copy derate
+# cost, less 0.009 mW of the planned Vt recovery, plus 0.002 mW of hold
+# cells for the raised routed margin, is 5.518 mW, and a new layout may
+# differ by 3%. The spares add 32 nW of leakage.
+[[goal]]
+figure = "power_mw"
+max = 5.69
+
+# Release 2.0's 40.7 uW less the copy derate's share of the rise over
+# release 1.3 and the Vt recovery, about 25 uW, with 10% for the layout
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.0280

@@ -157,3 +157,23 @@ scheme = "other"
 from   = ["rst_core_n", "rst_fh_n"]
 modes  = ["shift"]
 reason = "the reset synchronizers are bypassed in the shift mode, so each reset port reaches its flops directly and is held inactive while the chains shift"
+
+# ============================================================================
+# Release 2.1 goals
+# ============================================================================
+
+# Derived in the run records ("Release 2.1 spare cells", section 2) from
+# release 2.0's run of record before the first sign-off of a release 2.1
+# layout: 149.165 mW, less eight times the lane's predicted 0.069 mW and
+# 0.014 mW of Vt recovery in the top's own cells, is 148.60 mW. The new
+# layouts may differ by 2.6 mW, as in release 2.0.
+[[goal]]
+figure = "power_mw"
+max = 151.2
+
+# The macros' 3.609 mW and the top's own cells, 3.628 mW in release 2.0,
+# less 0.012 mW of Vt recovery plus 0.07 uW of spares, with 9 uW for the
+# layout
+[[goal]]
+figure = "leakage_power_mw"
+max = 3.625
