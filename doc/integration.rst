@@ -956,3 +956,82 @@ release 2.0 the clk_div4 tree stands after the lanes' mean at SS, because
 the tree builder balances its registers to the PBCH memory's clock pin at
 the east end of the band; its latest register lies 431.7 ps after the
 clock pin at SS, within the insertion limit of 714 ps.
+
+11 Release 2.1 spare cells
+==========================
+
+Release 2.1 lays release 2.0's RTL out again with spare cells for changes
+in metal alone. Its pins, budgets, modes and exceptions are those of
+release 2.0, and the spares change nothing at the ports or in the test
+modes: they drive no net, their inputs are tied low, and the spare flops
+stay off the scan chains. The plan's section 11 derives them.
+
+11.1 Kinds, count and places
+----------------------------
+
+An island holds the RVT cells below in two abutting rows, centred on
+their shared row boundary. Every input is on the island's one TIELOx1 and
+every output is open.
+
+=================== ===== ========================================
+Cell                Count Use
+=================== ===== ========================================
+INVx1_ASAP7_75t_R   3     inversions, a constant 1 from the tie
+BUFx2_ASAP7_75t_R   1     a leg longer than 30 um
+NAND2x1_ASAP7_75t_R 3     added or changed terms
+NOR2x1_ASAP7_75t_R  2     added or changed terms
+SDFHx1_ASAP7_75t_R  1     one more register
+ICGx2_ASAP7_75t_R   1     a register on a gated clock
+TIELOx1_ASAP7_75t_R 1     ties the island's inputs
+=================== ===== ========================================
+
+Each lane holds 24 islands on a lattice of 4 columns by 6 rows, the same
+in every copy, and the top holds 57 in the band between the lane rows.
+Every name begins with ``spare_``, then the island's column and row and
+the cell's kind and number (``spare_c2_r3_nand21``), and the island's tie
+net is ``spare_c<i>_r<j>_tie``. The spares of a level are found by query
+on its routed database, for example::
+
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            puts "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+        }
+    }
+
+11.2 A metal-only change
+------------------------
+
+A change takes the spares nearest the logic that it joins: a clk_core
+register of either level has an island within 14.4 um, and every other
+register of the top within 20 um. It cuts the tie's metal to each input
+that it uses and wires the input to its new net, and wires the outputs
+that it uses. A spare flop's CLK joins the leaf net of the clock tree that
+clocks its neighbours, at most four new sinks on a leaf, and a spare clock
+gate's SE joins ``scan_en``. A used spare flop stays off the chains unless
+the change also rewires the chain and runs the scan shift check again. No
+spare may be moved, sized or swapped to another threshold voltage, since
+that changes the base layers.
+
+A change of the lane alters, at the lane, its routed database, DEF, GDS,
+netlist, SPEF of each corner and Liberty views, and at the top the merged
+GDS and the flat netlist and SPEF that include the lane. The lane's LEF
+abstract, its pins and outline do not change. A change of the top alters
+the top's routed database, DEF, GDS, netlist and SPEF and its own views.
+
+11.3 Sign-off of a change
+-------------------------
+
+A change is signed off at each level that it touches with the level's own
+sign-off configuration and a ``[frozen]`` table that compares the new
+layout with release 2.1's, so that only metal and vias may differ:
+
+.. code-block:: toml
+
+    [frozen]
+    start = "build/r21/rgm_lane/9_route.def"
+    keep  = ["base_layers", "pins", "outline"]
+
+``base_layers`` requires the same cells in the same places, fill included,
+so a moved, sized, added or removed cell fails it. The change's own
+equivalence run compares the layout with the changed RTL, and its timing,
+power and drop checks run as for the release.

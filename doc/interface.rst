@@ -706,3 +706,12 @@ holds. Its value is set in the lane's RTL and is not overridden by the top.
 The lane's configuration words are those of 8.3. A write of word 0x80 clears
 the lane's sticky flags whose data bits 2:0 are 1. The registers block writes
 it for a write of 1s to ``LANE_STS[i]``.
+
+11 Release 2.1
+==============
+
+Release 2.1 adds spare cells to both levels for changes in metal alone.
+The spares drive no net and their inputs are tied low, so every port,
+register, budget and mode of this datasheet is unchanged. The spare flops
+are not on the scan chains, and the chain lengths are those of release
+2.0.

@@ -1396,7 +1396,7 @@ that branch leaves the register's inverter (``_16293_``) through the repair
 buffer ``rebuffer6477`` at (80.2, 133.4), while ``read_pending``'s own
 next-state gate and the ``axil_arready`` gate stay on the inverter's other
 loads. The decode and ``read_hold`` take the top island at (104.9, 134.0),
-2.7 to 4.2 um from the state register, and the AND takes the island at
+2.7 to 3.8 um from the state register, and the AND takes the island at
 (86.6, 134.0), 7.0 um from the branch point. ``read_hold``'s QN runs 18.3 um
 between them.
 
@@ -1471,16 +1471,16 @@ Delay of wire driven by an x1 cell            1.12 ps/um   6.5 × 0.173, plus RC
 Budget of a change on clk_core                81 ps        10% of 813.8 ps
 Two x1 gates (NAND2x1 and INVx1, light load)  40 ps        cell tables
 Wire of a change on clk_core                  36 um        (81 − 40) / 1.12, two legs of 18 um
-Reach, clk_core registers                     15 um        18 um less 20% for the detours of metal-only routes
+Reach, clk_core registers                     14.4 um      18 um less 20% for the detours of metal-only routes
 Reach, clk_div2, clk_div4 and clk_fh          25 um        30 um slew leg less 20%, the delay budget (163 ps or
 registers                                                  more) allowing over 100 um
 ============================================= ============ ======================================================
 
 A leg that must run further takes the island's BUFx2, which drives about
 70 um at the same slew (7.0 ps per fF), as change C does. The lane's
-registers all run on clk_core, so the lane's reach is 15 um. At the top the
+registers all run on clk_core, so the lane's reach is 14.4 um. At the top the
 registers of ``rgm_seq`` and the descriptor buffer run on clk_core and must
-have an island within 15 um, and every other top register within 20 um,
+have an island within 14.4 um, and every other top register within 20 um,
 which keeps 5 um of the 25 um for the island's own spread and for a change
 whose registers lie on both sides of an island.
 
@@ -1492,7 +1492,9 @@ in section 11.1 with one more inverter and NAND2 and two NOR2, so that two
 small changes can meet at one island, as A and B do, or a change can take
 a decode of three bits. Every cell is an RVT cell outside the flow's
 don't-use list except the clock gate, which is the cell of
-``rgm_clock_gate``, so that the repair of a fix can size the gates. Areas
+``rgm_clock_gate``, so that the timing run of a fix accepts them. A
+metal-only fix cannot size a spare, so each drive is the one that the
+worked changes need. Areas
 are the kit's LEF sizes, and the leakage is the Liberty figure in the tied
 state (every input low, the flop's state taken as the worse of the two).
 
@@ -1510,7 +1512,7 @@ Island              13    4.914      1.3268     1,324.0         15,026.5
 =================== ===== ========== ========== =============== ===============
 
 The island stands in two abutting rows, about 2.6 um wide: the flop, the
-clock gate and the tie cell in one, the eight gates in the other. Its
+clock gate and the tie cell in one, the nine gates in the other. Its
 centre is on the boundary between the two rows.
 
 The spares are RVT. A spare's threshold voltage is set by the base layers
@@ -1528,11 +1530,11 @@ flavour.
 The lane's islands stand in a lattice of 4 columns and 6 rows. Column *i*
 (0 to 3) is centred at x = 7.209 + 13.338 *i* um (site 123.5 + 247 *i*), and
 row *j* (0 to 5) uses rows 24 + 49 *j* and 25 + 49 *j*, with its centre at
-y = 7.56 + 13.23 *j* um. Every one of release 2.0's 4,453 lane registers and
-gates lies within 13.3 um of an island's centre, which leaves 1.7 um of the
-15 um reach for the island's own width. A lattice of 4 × 5 reaches 14.6 um
-and one of 3 × 7 14.5 um, both of which the island's spread of about 1.3 um
-takes past 15 um.
+y = 7.56 + 13.23 *j* um. No point of the core lies farther than 13.5 um
+from an island's centre (a corner of the core, 6.67 + 6.75 um from the
+nearest centre), so every register of any placement of the lane is within
+the 14.4 um reach. A lattice of 4 × 5 leaves a corner 14.7 um away and
+one of 3 × 7 14.6 um.
 
 The top's islands stand only in the band between the lane rows, which
 holds all of the top's logic. A lattice of 20 columns at a pitch of
@@ -1540,9 +1542,15 @@ holds all of the top's logic. A lattice of 20 columns at a pitch of
 17.10 um (centres at y = 99.82, 116.92 and 134.01 um, each on the nearest
 row boundary) is laid over the band.
 A site within 2 um of a descriptor bank or the PBCH memory moves by whole
-sites along its row until it is clear (two sites, by 0.5 um), and a site
-with no top register within 20 um is left out. The 50 sites that remain are
-listed below.
+sites along its row until it is clear, by at most 3 um, and a site with no
+top register within 20 um on release 2.0's routed top is left out. The
+islands are placed before the top's registers, which therefore move. On
+the first release 2.1 top, a register of ``rgm_seq`` stood 15.6 um from
+the nearest of those 50 sites, between the second and third rows where the
+sequencer's clk_core registers gather. A fourth row of 7 sites half a pitch
+over (centres at x = 13.46 + 18.284 (*i* + 0.5) um) stands there. Its
+eighth site, over the first descriptor bank, finds no room within 3 um
+and is left out. The 57 sites are listed below.
 
 ====== =========== ===== ===================================================
 Row    Centre y    Sites Columns *i*
@@ -1550,10 +1558,13 @@ Row    Centre y    Sites Columns *i*
 0      99.82 um    14    0, 2 to 10, 13, 15 to 17
 1      116.92 um   17    0 to 14, 16, 17
 2      134.01 um   19    0 to 18
+3      125.55 um   7     1 to 7, half a pitch over
 ====== =========== ===== ===================================================
 
-On release 2.0's routed top, every top register, and every clock gate but
-the memory gates beside their macros, lies within 18.1 um of a site. The clk_core registers of ``rgm_seq`` lie within 14.9 um and those of
+The floorplan check holds these reaches on every routed layout of release
+2.1 (run records, "Release 2.1 spare cells"). On release 2.0's routed top,
+every top register, and every clock gate but the memory gates beside their
+macros, lies within 18.1 um of one of the first 50 sites. The clk_core registers of ``rgm_seq`` lie within 14.9 um and those of
 the descriptor buffer within 9.0 um. The ten registers of ``rgm_clocks``
 (dividers and reset synchronizers, on clk_core) lie up to 18.0 um away,
 3 um past the clk_core reach, so a fix there must be checked against its
@@ -1567,15 +1578,15 @@ area of release 2.0's routed layouts and the leakage of its power breakdown
 ================================ ============= ============= =================
 Figure                           Lane          Top           Block
 ================================ ============= ============= =================
-Islands                          24            50            242
-Spare cells                      312           650           3,146
-Spare area (um²)                 31.84         66.34         321.1
+Islands                          24            57            249
+Spare cells                      312           741           3,237
+Spare area (um²)                 31.84         75.63         330.4
 Routed standard-cell area (um²)  2,927.1       3,643.5
-Spare share of that area         1.09%         1.82%
-Spare leakage at TT (nW)         31.8          66.2          320.4
-Spare leakage at SS (nW)         360.6         751.3         3,636
-Share of the level's leakage     0.08% at TT,  0.36% at TT,  0.06% at SS
-                                 0.13% at SS   0.46% at SS
+Spare share of that area         1.09%         2.08%
+Spare leakage at TT (nW)         31.8          75.5          329.9
+Spare leakage at SS (nW)         360.6         856.5         3,741
+Share of the level's leakage     0.08% at TT,  0.41% at TT,  0.06% at SS
+                                 0.13% at SS   0.52% at SS
                                  (lane total)  (top's cells)
 ================================ ============= ============= =================
 
@@ -1609,7 +1620,7 @@ OR with ``!rst_n`` for 1), and a spare clock gate in the lane takes one on
 its enable so that it is open in reset.
 
 Every spare instance is named with the prefix ``spare_``, the island and the
-kind, for example ``spare_c2_r3_sdf0`` for the flop of the lane island in
+kind, for example ``spare_c2_r3_sdfh0`` for the flop of the lane island in
 column 2 and row 3, and the scripts find spares by that prefix. The islands
 are placed in the floorplan stage after the tap cells, on legal sites that
 keep clear of the taps, with each island moved by whole sites where a tap
@@ -1636,8 +1647,8 @@ Check                              Treatment of the spares
 Sign-off, netlist and layout       The spares are in the routed netlist and the GDS, with inputs
 structure, LVS                     on tie nets and outputs open. The flow's netlist keeps them.
 Equivalence with the RTL           No compare point depends on a spare. The unmatched registers
-                                   must be exactly the ``spare_`` flops (24 in the lane, 50 at
-                                   the top).
+                                   must be exactly the ``spare_`` flops and clock gates (24 of
+                                   each in the lane, 57 at the top).
 RTL bench, mutants, coverage       Unchanged, since the RTL holds no spare.
 Netlist bench                      The spares drive nothing, so no port sees them.
 Scan shift check                   Every chain as in release 2.0, with no ``spare_`` flop in the

@@ -101,7 +101,7 @@ $(2)-check: $(BUILD)/$(1)/6_place.odb
 	@tail -1 $(BUILD)/$(1)/logs/6_place_check.log
 $(2)-floorplan-check: $(BUILD)/$(1)/6_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/$(1)/6_place.def \
-	    --settings $(BUILD)/$(1)/floorplan.json
+	    --settings $(BUILD)/$(1)/floorplan.json $$(FLOORPLAN_SPARES_$(1))
 endef
 
 $(eval $(call level_rules,rgm_lane,lane,$(LANE_NETLIST),$(LANE_SDC),,$(LANE_VARIANT)))

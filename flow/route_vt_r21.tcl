@@ -64,7 +64,7 @@ foreach inst [get_cells *] {
     set cell [get_property $inst ref_name]
     if {[dict exists $held $name] || [string match ${spare_prefix}* $name]
         || ![regexp {^(.*_ASAP7_75t_)(L|SL)$} $cell -> stem vt]
-        || [regexp {^(ICG|DFF|SDF|DHL|DLL|ASYNC|TIE)} $cell]} {
+        || [regexp {^(ICG|DFF|SDF|DHL|DLL|ASYNC|TIE|FILLER|TAPCELL|DECAP)} $cell]} {
         continue
     }
     lappend candidates [list [output_slack $inst slack_max] $name $stem $vt]
@@ -117,6 +117,12 @@ for {set round 0} {$round < 5} {incr round} {
     }
 }
 part_copies
+
+# Each gap takes its neighbours' implant again
+remove_fillers
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 set counts [dict create]
 set channel [open $results/reports/9_route_vt.txt w]

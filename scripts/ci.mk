@@ -10,12 +10,13 @@ CI_LOGS = $(BUILD)/ci
 # runs in the general lane. Steps that build or read the same files must
 # share a lane: the lane's layout, the ECO's patched copy, the simulator's
 # file lists and pytest's cache in the project's root.
-CI_LANES := top-function lane-function r20-top-function r20-lane-function general
+CI_LANES := top-function lane-function r20-top-function r20-lane-function r21-lane-function general
 
 ci_lane_function-top               := top-function
 ci_lane_function-lane              := lane-function
 ci_lane_r20-ci-function-r20-top    := r20-top-function
 ci_lane_r20-ci-function-r20-lane   := r20-lane-function
+ci_lane_r21-ci-function-r21-lane   := r21-lane-function
 
 ci_lane       = $(or $(ci_lane_$(1)),general)
 ci_lane_steps = $(foreach step,$(CI_STEPS),$(if $(filter $(1),$(call ci_lane,$(step))),$(step)))
@@ -28,9 +29,10 @@ $(foreach step,$(CI_STEPS),$(if $(filter $(CI_LANES),$(call ci_lane,$(step))),, 
 # JOBS and 4 as TOOL_THREADS, whatever CI or the caller sets. Layout stages
 # keep the flow's own counts, 8 at most.
 ci_cores_top-function      := 3
-ci_cores_lane-function     := 3
+ci_cores_lane-function     := 2
 ci_cores_r20-top-function  := 3
-ci_cores_r20-lane-function := 3
+ci_cores_r20-lane-function := 2
+ci_cores_r21-lane-function := 2
 ci_cores_general           := 3
 CI_TOOL_THREADS        := 4
 
@@ -41,9 +43,9 @@ CI_CORES = $$(( 0 $(foreach lane,$(CI_LANES),+ $(ci_cores_$(lane))) ))
 # The target succeeds whatever the step gave, so that the rest of its lane
 # still runs, and its lines are printed under a lock. Yosys, inside the
 # sign-off command, rewrites its history file under XDG_STATE_HOME as it
-# ends, so each step gets a folder of its own. Steps of release 2.0 run in
-# that release's folder, and the others on release 1.3, whichever release
-# is the default.
+# ends, so each step gets a folder of its own. Steps of releases 2.0 and
+# 2.1 run in their release's folder, and the others on release 1.3,
+# whichever release is the default.
 CI_TAIL    := 40
 CI_TARGETS  = $(addprefix ci-step/,$(CI_STEPS))
 
@@ -53,7 +55,7 @@ $(CI_TARGETS): ci-step/%:
 	@start=$$(date +%s); status=0; \
 	XDG_STATE_HOME=$(abspath $(CI_LOGS))/state/$* \
 	    $(MAKE) --no-print-directory -j1 $* JOBS=$(call ci_jobs,$*) TOOL_THREADS=$(CI_TOOL_THREADS) \
-	        $(if $(filter r20-ci-%,$*),,TOP_RELEASE=1.3) \
+	        $(if $(filter r20-ci-% r21-ci-%,$*),,TOP_RELEASE=1.3) \
 	    < /dev/null > $(CI_LOGS)/$*.log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	verdict=$$([ $$status = 0 ] && echo PASS || echo FAIL); \

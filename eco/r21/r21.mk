@@ -104,3 +104,35 @@ endif
 # Release 2.0's, on the release 2.1 top, and the timing of scan_en at the
 # scan and gate enables of both levels
 R21_CHECKS := checks-r20-exception checks-scan-bus checks-scan-enable-lane checks-scan-enable-top
+
+# The floorplan check on the placed lane with one island taken out of its
+# DEF must fail on the island count and on the tie of no cell
+R21_FAULT_DEF := $(BUILD)/checks/spares_fault/6_place.def
+
+.PHONY: checks-spares-fault
+checks-spares-fault: $(BUILD)/rgm_lane/6_place.odb
+	@mkdir -p $(dir $(R21_FAULT_DEF))
+	@$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    kept = re.sub(r'^ *- spare_c1_r2_\S+ \S+ \+ (?:FIXED|PLACED) .*\n', '', text, flags=re.M); \
+	    sys.exit('no island removed') if kept == text else open(sys.argv[2], 'w').write(kept)" \
+	    $(BUILD)/rgm_lane/6_place.def $(R21_FAULT_DEF)
+	@if $(PYTHON) scripts/check_floorplan.py --def $(R21_FAULT_DEF) --settings $(BUILD)/rgm_lane/floorplan.json \
+	        $(FLOORPLAN_SPARES_rgm_lane) > $(dir $(R21_FAULT_DEF))/check.log 2>&1; then \
+	    echo "the floorplan check passed a lane with island c1_r2 taken out"; exit 1; \
+	fi
+	@grep -q '^MISS: spare islands 23 found, 24 planned' $(dir $(R21_FAULT_DEF))/check.log \
+	    || { cat $(dir $(R21_FAULT_DEF))/check.log; exit 1; }
+	@grep '^MISS' $(dir $(R21_FAULT_DEF))/check.log
+	@echo "checks-spares-fault: the floorplan check fails without island c1_r2"
+
+# ------------------------------------------------------------ CI
+# CI's steps of release 2.1, each a make of its own in the release's folder:
+# the lane bench, the lane through detailed placement with its checks and
+# spares, the top's placement with its spares, the equivalence of the
+# placed lane, the early checks of both levels
+R21_CI_STEPS := function-r21-lane flow-ci checks-spares-fault top-floorplan-check eq-lane \
+                early-r21-lane early-r21-top
+
+.PHONY: $(addprefix r21-ci-,$(R21_CI_STEPS))
+$(addprefix r21-ci-,$(R21_CI_STEPS)): r21-ci-%:
+	$(MAKE) --no-print-directory TOP_RELEASE=2.1 $*
