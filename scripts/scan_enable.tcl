@@ -61,18 +61,34 @@ foreach port $::env(SCAN_ENABLE_HELD) {
     }
 }
 
+# A pin on a tie cell's net belongs to a spare whose clock is tied too,
+# so it has no clock and no timing check
+proc on_tie {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return 0
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    return [expr {[llength $drivers] == 1
+                  && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]}]
+}
+
 set enable_names [dict create]
 foreach {kind pattern} $kinds {
     set timed($kind) {}
     set held_names($kind) {}
+    set tied($kind) {}
     set lost($kind) {}
     foreach pin $pins($kind) {
         set name [get_full_name $pin]
         dict set enable_names $name $kind
+        set clock [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
         if {[dict exists $reached $name]} {
             lappend timed($kind) $pin
         } elseif {[dict exists $held $name]} {
             lappend held_names($kind) "$name ([dict get $held $name])"
+        } elseif {[on_tie $pin] && $clock ne "" && [on_tie $clock]} {
+            lappend tied($kind) $name
         } else {
             lappend lost($kind) $name
         }
@@ -97,6 +113,7 @@ foreach {kind pattern} $kinds {
     if {$held_count > 0} {
         figure "$title held by [join $::env(SCAN_ENABLE_HELD) {, }]" $held_count "" "" info
     }
+    figure "$title of spares, pin and clock on a tie" [llength $tied($kind)] "" "" info
     figure "$title reached by neither" [llength $lost($kind)] "" "= 0" \
         [expr {[llength $lost($kind)] == 0 ? "pass" : "miss"}]
     if {$cell_count == 0} {

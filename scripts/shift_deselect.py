@@ -14,6 +14,7 @@ BUFFER = re.compile(r"^(?:BUFx\w+|HB\d+xp\d+)" + KIT)
 INVERTER = re.compile(r"^(?:INVx\w+|CKINVDCx\w+)" + KIT)
 SCAN_FLOP = re.compile(r"^SDFH\w*" + KIT)
 SEQUENTIAL = re.compile(r"^(?:DFF|SDF|DHL|DLL|ICG)\w*" + KIT)
+TIE_CELL = re.compile(r"^TIE(?:HI|LO)x\w+" + KIT)
 KIT_OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 SCAN_FLOP_PINS = {"CLK", "D", "SE", "SI", "QN"}
 LISTED_PIN = re.compile(r"^(\S+)/([A-Za-z_][\w$]*(?:\[\d+\])?)$")
@@ -520,6 +521,15 @@ class Tracer:
         self.enable_paths[start] = reason
         return reason
 
+    def clock_tied(self, instance):
+        """Whether the flop's clock pin is driven by a tie cell and nothing else"""
+        net = self.design.net_of(instance, "CLK")
+        if net is None:
+            return False
+        drivers = [item for item in self.design.connections.get(net, []) if self.design.direction(item) == "out"]
+        return (len(drivers) == 1 and drivers[0][0] == "pin"
+                and TIE_CELL.match(self.design.master(drivers[0][1])) is not None)
+
     def flop_enable(self, instance):
         net = self.design.net_of(instance, "SE")
         if net is None:
@@ -646,6 +656,7 @@ def prove(arguments):
     failures = []
     top_flops = set()
     lane_flops = set()
+    unclocked = set()
     lane_pins = 0
     for instance, pin in pins:
         listed = f"{instance}/{pin}"
@@ -682,11 +693,15 @@ def prove(arguments):
             failures.append((listed, [f"{pin} is not the D pin of {master}"]))
             continue
         reason = top_tracer.flop_enable(instance)
-        if reason:
+        if reason and top_tracer.clock_tied(instance):
+            # A flop whose clock is on a tie cell, a spare, has no timing
+            # check, so no exception on its D can hide one
+            unclocked.add(instance)
+        elif reason:
             failures.append((listed, [reason]))
         else:
             top_flops.add(instance)
-    return pins, lane_pins, top_flops, lane_flops, failures
+    return pins, lane_pins, top_flops, lane_flops, unclocked, failures
 
 
 def main():
@@ -699,7 +714,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        pins, lane_pins, top_flops, lane_flops, failures = prove(arguments)
+        pins, lane_pins, top_flops, lane_flops, unclocked, failures = prove(arguments)
     except NetlistError as error:
         print(f"shift_deselect.py: {error}")
         print("SHIFT DESELECT FAIL")
@@ -719,7 +734,7 @@ def main():
         per_block.setdefault(instance, set()).add(flop)
     print(f"SHIFT DESELECT PASS: {len(pins)} pins ({len(pins) - lane_pins} top D, {lane_pins} lane), "
           f"{len(top_flops)} top flops, {len(lane_flops)} lane flops reached "
-          f"in {len(per_block)} lanes")
+          f"in {len(per_block)} lanes, {len(unclocked)} flops clocked by a tie cell")
     return 0
 
 

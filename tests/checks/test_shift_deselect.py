@@ -190,7 +190,7 @@ def test_deselected_pins_pass(tmp_path):
     lines = result.stdout.splitlines()
     assert len(lines) == 1, result.stdout
     assert lines[0] == ("SHIFT DESELECT PASS: 8 pins (2 top D, 6 lane), 2 top flops, "
-                        "6 lane flops reached in 2 lanes")
+                        "6 lane flops reached in 2 lanes, 0 flops clocked by a tie cell")
 
 
 # ============================================================================
@@ -260,6 +260,28 @@ def test_enable_tied_to_a_constant_fails(tmp_path):
     failures = failed(run(tmp_path, top=top))
     assert set(failures) == {"u_ctrl.state[1]$_SDFF_PP0_/D"}
     assert "tied to 1'b1" in failures["u_ctrl.state[1]$_SDFF_PP0_/D"]
+
+
+SPARE = (" TIELOx1_ASAP7_75t_R spare_c0_r0_tielo0 (.L(spare_tie));\n"
+         " SDFHx1_ASAP7_75t_R spare_c0_r0_sdfh0 (.CLK(CLOCK),\n    .D(spare_tie),\n"
+         "    .SE(spare_tie),\n    .SI(spare_tie));\n")
+
+
+def with_spare(clock):
+    top = edit(TOP, " assign scan_out[0] = lane1_out;", SPARE.replace("CLOCK", clock) + " assign scan_out[0] = lane1_out;")
+    return edit(top, " wire lane1_out;", " wire lane1_out;\n wire spare_tie;")
+
+
+def test_spare_flop_clocked_by_its_tie_passes(tmp_path):
+    result = run(tmp_path, top=with_spare("spare_tie"), pins=PINS + "spare_c0_r0_sdfh0/D\n")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.strip().endswith("1 flops clocked by a tie cell"), result.stdout
+
+
+def test_tied_enable_on_a_clocked_flop_fails(tmp_path):
+    failures = failed(run(tmp_path, top=with_spare("clk_scan"), pins=PINS + "spare_c0_r0_sdfh0/D\n"))
+    assert set(failures) == {"spare_c0_r0_sdfh0/D"}
+    assert "driven by spare_c0_r0_tielo0/L" in failures["spare_c0_r0_sdfh0/D"]
 
 
 @pytest.mark.parametrize("pin, reason", [
