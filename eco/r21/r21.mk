@@ -136,3 +136,17 @@ R21_CI_STEPS := function-r21-lane flow-ci checks-spares-fault top-floorplan-chec
 .PHONY: $(addprefix r21-ci-,$(R21_CI_STEPS))
 $(addprefix r21-ci-,$(R21_CI_STEPS)): r21-ci-%:
 	$(MAKE) --no-print-directory TOP_RELEASE=2.1 $*
+
+# ------------------------------------------------------------ pictures
+# Release 2.1's routed levels, beside those of release 2.0
+.PHONY: r21-pictures
+r21-pictures: $(IMAGES)/rgm_lane_r21_routed.png $(IMAGES)/rgm_top_r21_routed.png
+
+$(IMAGES)/rgm_lane_r21_routed.png: PICTURE_WIDTH = 300
+$(IMAGES)/rgm_top_r21_routed.png: PICTURE_WIDTH = 640
+$(IMAGES)/rgm_top_r21_routed.png: PICTURE_LEFS = $(LANE_VIEWS)/rgm_lane.lef
+$(IMAGES)/rgm_top_r21_routed.png: export HIDE_LAYERS = M8 M9 V7 V8 V9 Pad
+$(IMAGES)/%_r21_routed.png: $(BUILD)/%/9_route.odb scripts/layout_picture.tcl
+	@mkdir -p $(IMAGES)
+	DEF=$(BUILD)/$*/9_route.def LEFS="$(PICTURE_LEFS)" IMAGE=$@ VIEW=routed WIDTH_PX=$(PICTURE_WIDTH) \
+	    $(PICTURE) scripts/layout_picture.tcl > $(BUILD)/$*/logs/picture_routed.log 2>&1
