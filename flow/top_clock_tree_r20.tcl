@@ -180,8 +180,9 @@ corner_summary 7_cts_tree
 # ------------------------------------------------------------ repair
 # The scan inputs are constants in this mode, and the repair would leave
 # their long nets into the lanes unbuffered. Their case is lifted for it,
-# because the shift mode drives them.
-unset_case_analysis [get_ports scan_in*]
+# because the shift mode drives them. A release may lift more ports
+# (repair_free_ports).
+unset_case_analysis [get_ports [expr {[info exists repair_free_ports] ? $repair_free_ports : {scan_in*}}]]
 repair_design
 
 # The repair buffers a net from a port into a block at its port alone, so
