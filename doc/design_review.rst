@@ -808,8 +808,9 @@ from the specification, the plan's section 11 and section 5 of this review
 alone, without the RTL, the flow or any tool run. The plan's worked changes,
 reach, island, lattice and checks were worked through with concrete failing
 cases, and its figures were recomputed from its own tables. The cases are
-listed below, serious ones first. None has been run yet, so every case is
-open.
+listed below, serious ones first. Each state is that of release 2.1's run
+of record and its own checks (run records, "Release 2.1 spare cells"), and
+a case that the next job's metal-only change must settle stays open.
 
 .. list-table::
    :header-rows: 1
@@ -839,7 +840,7 @@ open.
      - Floorplan check, spares part: reach of every lane and top register
        to the far edge of its nearest island, against the derived reach.
        Seen failing with an island removed.
-     - open
+     - passes: reach 14.4 um (plan 11.2), lane lattice within 13.5 um of every point; floorplan check on the routed levels; seen failing (checks-spares-fault)
    * - S2
      - Plans 11.1 and 11.4 work from release 2.0's routed layouts, but
        release 2.1 is synthesized and placed again, so instance names
@@ -854,7 +855,7 @@ open.
        repeated on the 2.1 netlist and layout.
      - Floorplan check, spares part, on the placed and on the routed 2.1
        top. Trial ECO of changes A, B and C on the routed 2.1 databases.
-     - open
+     - reach passes on the routed 2.1 top with 57 sites (7 added, runs, "Release 2.1 spare cells"); the worked changes wait for the metal-only job
    * - S3
      - The memory gates beside their macros lie outside every top island's
        reach (plan 11.4). A fix to the enable of a grid-bank, descriptor or
@@ -866,7 +867,7 @@ open.
        fixed in metal.
      - Floorplan check, spares part: reach of every clock gate, the memory
        gates included.
-     - open
+     - open, stated in plan 11.4 and the run record: an enable fix is made at its logic in the band, within reach
    * - S4
      - Change C takes the status word's write condition (``cfg_write`` and
        ``cfg_addr_pin == STATUS_WORD``) as an existing net, but plan 11.1
@@ -881,7 +882,7 @@ open.
        Where no such net exists, synthesis is told to keep the condition as
        a named net.
      - Trial ECO of change C on the routed 2.1 lane.
-     - open
+     - open: the metal-only job names the net on the 2.1 netlist
    * - S5
      - Plan 11.3 keeps the spares off the don't-use list so that the repair
        of a fix can size the gates, while plan 11.5 marks them don't-touch so
@@ -896,7 +897,7 @@ open.
      - Trial ECO of changes A, B and C with its own sign-off configuration
        and an XOR of the base layers against release 2.1's GDS, which must
        be empty. Seen failing on an ECO that sizes one gate.
-     - open
+     - plan 11.3 corrected (no sizing); the base-layer comparison is the ``[frozen]`` table of integration notes 11.3, run by the metal-only job
    * - S6
      - Each TIELOx1 drives 21 inputs (23 with three NOR2, case S13), and
        only the cells are marked don't-touch. A max-fanout repair would
@@ -913,7 +914,7 @@ open.
      - Floorplan check, spares part, on the routed database: each tie net
        holds its TIELOx1 and exactly the island's inputs. Sign-off slew,
        capacitance and fanout checks.
-     - open
+     - passes: tie nets and cells dont_touch; floorplan check holds every input on its island's tie on the routed DEFs; sign-off electrical passes in the lane
    * - S7
      - The floorplan check of plan 11.6 counts the islands and checks their
        sites at global placement only. Nothing checks on the routed database
@@ -926,7 +927,7 @@ open.
      - Floorplan check, spares part: count, kinds, FIXED, inputs on the
        island's tie, outputs open, reach. Seen failing with an island
        removed.
-     - open
+     - passes: the spares part runs on the placed (CI) and routed (own checks) DEFs of both levels
    * - S8
      - Every spare flop and clock gate has its clock pin on the tie, 48
        clock pins in the lane and 100 at the top. Unless the tie's constant
@@ -939,7 +940,7 @@ open.
        them.
      - CI flow through global placement on the 2.1 lane and top. Sign-off
        timing of both levels.
-     - open
+     - passes: sign-off constrained, clocks and slack of both 2.1 levels, with no exception written for the spares
    * - S9
      - Plan 11.6 expects exactly the spare flops unmatched (24 and 50). The
        24 and 50 spare clock gates each hold a latch that matches nothing in
@@ -952,7 +953,7 @@ open.
        instances.
      - Sign-off equivalence of the 2.1 lane and top, and the CI equivalence
        run, each with that comparison.
-     - open
+     - passes: sign-off equiv and rtl of both 2.1 levels, with no ``[[allow]]`` entry
    * - S10
      - The 2.1 chains are stitched again. If stitching runs after the
        floorplan stage, it finds 24 more scan flops in each lane and 50 at
@@ -963,7 +964,7 @@ open.
        lengths are held to release 2.0's. Chain order may differ.
      - CI scan target check: chain count and lengths, no ``spare_`` flop in
        the chain list. Scan shift own check on both levels.
-     - open
+     - passes: the stitch skips spare flops, the floorplan check fails a chained spare, scan shift passes
    * - S11
      - In change C the spare flop is clocked through a spare gate hung on a
        clk_core leaf, so its clock arrives one gate delay after the leaf's
@@ -979,7 +980,7 @@ open.
        corners before a gated-clock spare is taken.
      - Trial ECO of change C: sign-off setup at SS, hold at FF, insertion
        and own skew check.
-     - open
+     - open: the metal-only job's sign-off
    * - S12
      - A leaf may take four new sinks, each with a clock leg as long as the
        reach (15 or 25 um), about 20 fF in all. That load slows the leaf's
@@ -990,7 +991,7 @@ open.
        pair of a changed leaf is timed.
      - ECO sign-off timing with hold at FF. Own skew check over every sink
        of a changed leaf.
-     - open
+     - open: the metal-only job's sign-off
    * - S13
      - Plan 11.3 gives 13 cells an island, with two NOR2 more than the
        largest column needs (three in all), but its table lists two NOR2,
@@ -1002,7 +1003,7 @@ open.
      - The content is settled. With three NOR2 the island is 5.238 um wide
        and 1.4143 um², and the lane starts at 62.76%, inside the band.
      - Floorplan check, spares part: kinds and count per island.
-     - open
+     - fixed in plan 11.3 (13 cells, nine gates)
    * - S14
      - Plan 11.2 budgets a change at 10% of the period, which is not the
        slack of any path. Port paths have less (the AXI4-Lite output delay
@@ -1090,7 +1091,7 @@ open.
      - minor
      - Text.
      - None needed (text).
-     - open
+     - fixed in plan 11.1
    * - S23, S24, S25
      - The review found no failing case in the lattice bound (every point
        of the lane's core lies within 13.28 um of an island centre, whatever

@@ -218,8 +218,9 @@ def test_flat_timing_fails_without_parasitics(tmp_path):
 # scan_en transition
 # ============================================================================
 
-def scan_enable_design(tmp_path, gate_enable="scan_en_buffered"):
-    """A scan flop and a clock gate behind one scan_en buffer."""
+def scan_enable_design(tmp_path, gate_enable="scan_en_buffered", spare_clock=None):
+    """A scan flop and a clock gate behind one scan_en buffer, and a spare
+    flop on a tie cell when spare_clock names its clock net."""
     ports = [("input", "clk_core"), ("input", "scan_en"), ("input", "scan_in"), ("input", "d"),
              ("output", "q")]
     cells = [("BUFx2_ASAP7_75t_R", "scan_en_buffer", {"A": "scan_en", "Y": "scan_en_buffered"}),
@@ -227,6 +228,10 @@ def scan_enable_design(tmp_path, gate_enable="scan_en_buffered"):
                                                       "SI": "scan_in", "QN": "held"}),
              ("ICGx2_ASAP7_75t_R", "clock_gate", {"CLK": "clk_core", "ENA": "d", "SE": gate_enable}),
              ("BUFx2_ASAP7_75t_R", "output_buffer", {"A": "held", "Y": "q"})]
+    if spare_clock:
+        cells += [("TIELOx1_ASAP7_75t_R", "spare_tie", {"L": "tie_low"}),
+                  ("SDFHx1_ASAP7_75t_R", "spare_flop", {"CLK": spare_clock, "D": "tie_low", "SE": "tie_low",
+                                                        "SI": "tie_low"})]
 
     (tmp_path / "lane.v").write_text(netlist("rgm_lane", ports, cells))
     (tmp_path / "lane.spef").write_text(spef("rgm_lane", ports, cells))
@@ -534,3 +539,17 @@ endmodule
     lines = result.stdout.splitlines()
     assert any(line.startswith("xcheck rgm_top cp_tready") and line.endswith("miss") for line in lines), result.stdout
     assert any(line.startswith("xcheck rgm_top div_phase") and line.endswith("pass") for line in lines)
+
+
+def test_spare_flop_on_its_tie_is_counted_apart(tmp_path):
+    result = make(tmp_path, "checks-scan-enable-lane", **scan_enable_design(tmp_path, spare_clock="tie_low"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert figure_line(result, "scan flop SE of spares, pin and clock on a tie", "SS").split()[-2] == "1"
+    assert scan_enable_verdict(result, "scan flop SE reached by neither", "SS") == "pass"
+
+
+def test_tied_enable_on_a_clocked_flop_fails(tmp_path):
+    result = make(tmp_path, "checks-scan-enable-lane", **scan_enable_design(tmp_path, spare_clock="clk_core"))
+    assert result.returncode != 0
+    assert scan_enable_verdict(result, "scan flop SE reached by neither", "SS") == "miss"
+    assert "lost     spare_flop/SE" in result.stdout
