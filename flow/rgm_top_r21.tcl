@@ -56,9 +56,10 @@ set clock_tree_options {-max_skew 20}
 # paths into them a few ps worse, so it keeps more
 set vt_setup_margin 30.0
 
-# ------------------------------------------------------------ tree-stage repair
+# ------------------------------------------------------------ port buffers
 # Sign-off limits the slew of scan_en's nets, held at 0 in this mode, as it
-# does any other: on release 2.1's first top the port buffer's net to the
-# eight lane branches read 0.332 ns against 0.32. Its case is lifted for
-# repair_design too.
-set repair_free_ports {scan_in* scan_en}
+# does any other. On release 2.1's first top the BUFx2 port buffer's net to
+# the eight lane branches read 0.332 ns at SS against 0.32, which the
+# placement estimates of the tree stage's repair did not show, so the port
+# takes a stronger buffer.
+set port_buffer_cells {scan_en BUFx6f_ASAP7_75t_R}

@@ -93,6 +93,9 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set cell [expr {[$bterm getName] in $clock_ports ? $clock_root_buffer : $port_buffer}]
+    if {[info exists port_buffer_cells] && [dict exists $port_buffer_cells [$bterm getName]]} {
+        set cell [dict get $port_buffer_cells [$bterm getName]]
+    }
     insert_buffer -buffer_cell $cell -net [$net getName] \
         -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _] -net_name port_net_[regsub -all {\W} [$bterm getName] _]
     puts "[$bterm getName]: buffer added"
@@ -180,9 +183,8 @@ corner_summary 7_cts_tree
 # ------------------------------------------------------------ repair
 # The scan inputs are constants in this mode, and the repair would leave
 # their long nets into the lanes unbuffered. Their case is lifted for it,
-# because the shift mode drives them. A release may lift more ports
-# (repair_free_ports).
-unset_case_analysis [get_ports [expr {[info exists repair_free_ports] ? $repair_free_ports : {scan_in*}}]]
+# because the shift mode drives them.
+unset_case_analysis [get_ports scan_in*]
 repair_design
 
 # The repair buffers a net from a port into a block at its port alone, so
