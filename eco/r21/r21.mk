@@ -125,13 +125,19 @@ checks-spares-fault: $(BUILD)/rgm_lane/6_place.odb
 	@grep '^MISS' $(dir $(R21_FAULT_DEF))/check.log
 	@echo "checks-spares-fault: the floorplan check fails without island c1_r2"
 
+# The top's spares on its routed layout. The divider gates move to the clock
+# root with the tree, so the placed top does not show where they stand.
+.PHONY: checks-spares-top
+checks-spares-top: $(BUILD)/rgm_top/9_route.odb
+	@$(MAKE) --no-print-directory checks-floorplan-top
+
 # ------------------------------------------------------------ CI
 # CI's steps of release 2.1, each a make of its own in the release's folder:
 # the lane bench, the lane through detailed placement with its checks and
-# spares, the top's placement with its spares, the equivalence of the
-# placed lane, the early checks of both levels
-R21_CI_STEPS := function-r21-lane flow-ci checks-spares-fault top-floorplan-check eq-lane \
-                early-r21-lane early-r21-top
+# spares, the equivalence of the placed lane, the early checks of both
+# levels, and the routed top with its spares
+R21_CI_STEPS := function-r21-lane flow-ci checks-spares-fault eq-lane early-r21-lane early-r21-top \
+                checks-spares-top
 
 .PHONY: $(addprefix r21-ci-,$(R21_CI_STEPS))
 $(addprefix r21-ci-,$(R21_CI_STEPS)): r21-ci-%:
