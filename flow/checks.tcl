@@ -27,24 +27,45 @@ foreach line [split $text \n] {
 }
 
 # No endpoint, input or output without a constraint, no loop, no clockless register
-# Asynchronous inputs have a maximum delay in place of an input delay
+# Asynchronous inputs have a maximum delay in place of an input delay. A
+# spare register, whose clock pin is on a tie cell, has no clock on purpose.
+proc clock_on_tie {name} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} {
+        return 0
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    return [expr {[llength $drivers] == 1
+                  && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]}]
+}
+
 utl::redirectStringBegin
 check_setup -verbose
 set text [utl::redirectStringEnd]
 set warning ""
+set tied_clocks 0
 foreach line [split $text \n] {
     if {[regexp {^Warning|^Error} $line]} {
         set warning $line
-        if {![regexp {missing set_input_delay} $line]} {
+        if {![regexp {missing set_input_delay|unclocked register/latch pins} $line]} {
             finding "setup: $line"
         }
     } elseif {[regexp {missing set_input_delay} $warning] && [regexp {^\s+(\S+)} $line -> port]} {
         if {$port ni $async_inputs} {
             finding "setup: input $port has no input delay"
         }
+    } elseif {[regexp {unclocked register/latch pins} $warning] && [regexp {^\s+(\S+)} $line -> pin]} {
+        if {[clock_on_tie $pin]} {
+            incr tied_clocks
+        } else {
+            finding "setup: register pin $pin has no clock"
+        }
     } else {
         set warning ""
     }
+}
+if {$tied_clocks > 0} {
+    puts "Register clock pins on a tie cell (spares): $tied_clocks"
 }
 
 file mkdir $results/reports
