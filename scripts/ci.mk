@@ -28,10 +28,10 @@ $(foreach step,$(CI_STEPS),$(if $(filter $(CI_LANES),$(call ci_lane,$(step))),, 
 # 15 cores in all, the CI machine's. A step's make gets its lane's cores as
 # JOBS and 4 as TOOL_THREADS, whatever CI or the caller sets. Layout stages
 # keep the flow's own counts, 8 at most.
-ci_cores_top-function      := 3
+ci_cores_top-function      := 2
 ci_cores_lane-function     := 2
 ci_cores_r20-top-function  := 3
-ci_cores_r20-lane-function := 2
+ci_cores_r20-lane-function := 3
 ci_cores_r21-lane-function := 2
 ci_cores_general           := 3
 CI_TOOL_THREADS        := 4
