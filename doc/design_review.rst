@@ -940,7 +940,7 @@ a case that the next job's metal-only change must settle stays open.
        them.
      - CI flow through global placement on the 2.1 lane and top. Sign-off
        timing of both levels.
-     - passes: sign-off constrained, clocks and slack of both 2.1 levels, with no exception written for the spares
+     - passes: sign-off constrained, clocks and slack of both 2.1 levels, with no exception written for the spares; the flow's placement check, which failed on the 24 lane spares in CI's first trial, counts register clock pins on a tie cell apart and still fails any other
    * - S9
      - Plan 11.6 expects exactly the spare flops unmatched (24 and 50). The
        24 and 50 spare clock gates each hold a latch that matches nothing in

@@ -50,7 +50,10 @@ and were taught to count cells whose clock pin is on a tie cell apart,
 since such a cell has no timing check: the proof of the shift-mode
 exception (57 tie-clocked flops at the top) and the ``scan_en`` check (24
 flops and 24 gates in the lane). Each still fails a tied enable on a
-clocked flop. No sign-off check needed an ``[[allow]]`` entry: structure,
+clocked flop. The flow's placement check, which runs in CI, then failed on
+the lane's 24 spare flops that ``check_setup`` reports unclocked (CI's
+trial of dc6898a); it now counts register clock pins on a tie cell apart,
+and a spare flop's clock moved to a floating net still gives a finding. No sign-off check needed an ``[[allow]]`` entry: structure,
 equivalence, RTL, constrained and clocks passed with the spares at both
 levels.
 
@@ -282,6 +285,8 @@ Top, hold at SS, TT, FF (ps)                +30.5, +24.9,      +30.9, +20.9,
                                             +13.3              +12.9
 Lane, setup at SS (ps)                      +34.7              +16.9
 Lane, hold at SS, TT, FF (ps)               +28.0, +14.7, +9.1 +30.0, +17.9, +10.8
+Shift mode, setup at SS, top and lane (ps)  +3,579.0, +7,375.6 +3,574.7, +7,347.6
+Shift mode, hold at FF, top and lane (ps)   +13.3, +9.1        +12.9, +10.8
 Top, static IR drop, VDD and VSS            0.96%, 0.85%       0.95%, 0.83%
 Lane, static IR drop, VDD and VSS           0.27%, 0.30%       0.32%, 0.31%
 Lane cell area                              2,927.1 um²        2,963.0 um²
