@@ -11,7 +11,7 @@ ifeq ($(TOP_RELEASE),2.0)
 override FLOORPLAN := 1.1
 BUILD   ?= build/r20
 SRC     := $(BUILD)/src/
-else ifeq ($(TOP_RELEASE),2.1)
+else ifneq ($(filter 2.1 2.2,$(TOP_RELEASE)),)
 override FLOORPLAN := 1.1
 BUILD   ?= build/r21
 SRC     := $(BUILD)/src/
@@ -38,7 +38,7 @@ VARIANT_TAG := $(patsubst -%,%,$(VARIANT))
 ifeq ($(TOP_RELEASE),2.0)
 VARIANT_TAG := r20
 endif
-ifeq ($(TOP_RELEASE),2.1)
+ifneq ($(filter 2.1 2.2,$(TOP_RELEASE)),)
 VARIANT_TAG := r21
 endif
 VARIANT_TAGS := $(VARIANT_TAG) $(if $(filter r21,$(VARIANT_TAG)),r20 r11,$(if $(filter r20,$(VARIANT_TAG)),r11))
@@ -58,6 +58,7 @@ include eco/eco.mk
 include eco/r13/eco13.mk
 include eco/r20/r20.mk
 include eco/r21/r21.mk
+include eco/r22/r22.mk
 
 SIGNOFF := signoff run -D variant=$(VARIANT) -D build=$(BUILD)
 
@@ -106,17 +107,32 @@ TOP_SIGNOFF   := signoff run -D build=$(BUILD) signoff/rgm_top-r21.toml
 TOP_VIEWS     := top-handoff $(TOP_HANDOFF_VIEWS)
 TOP_OVERRIDES := CHECK_TARGETS="$(CHECK_TARGETS) $(R21_CHECKS)"
 TOP_VIEW_LIST  = $(TOP_HANDOFF_VIEWS)
+else ifeq ($(TOP_RELEASE),2.2)
+LANE_SIGNOFF  := signoff run -D build=$(BUILD) signoff/rgm_lane-r22.toml
+TOP_SIGNOFF   := signoff run -D build=$(BUILD) signoff/rgm_top-r22.toml
+TOP_VIEWS     := r22-handoff
+TOP_OVERRIDES  = $(R22_OVERRIDES)
+TOP_VIEW_LIST  = $(R22_HANDOFF_VIEWS)
 else ifeq ($(TOP_RELEASE),1.1)
 TOP_SIGNOFF   := $(SIGNOFF) signoff/rgm_top.toml
 TOP_VIEWS     := top-handoff $(TOP_HANDOFF_VIEWS)
 TOP_OVERRIDES :=
 TOP_VIEW_LIST  = $(TOP_HANDOFF_VIEWS)
 else
-$(error TOP_RELEASE is 1.1, 1.2, 1.3, 2.0 or 2.1, not $(TOP_RELEASE))
+$(error TOP_RELEASE is 1.1, 1.2, 1.3, 2.0, 2.1 or 2.2, not $(TOP_RELEASE))
 endif
 RUN_ARGS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', '%') for a in json.load(open('designs/rgm_top.json'))['bench']['plusargs']))")
 ifneq ($(SRC),)
 RUN_ARGS := $(shell sed -e 's|@SRC@|$(SRC:/=)|g' eco/rgm_top.json.in | $(PYTHON) -c "import json, sys; print(' '.join(a.replace(' ', '%') for a in json.load(sys.stdin)['bench']['plusargs']))")
+endif
+
+# The simulator's runs read the sources of TOP_RELEASE, in a folder of their own
+SIM_SRC := $(SRC)
+SIM_DIR := $(BUILD)/sim
+ifeq ($(TOP_RELEASE),2.2)
+SIM_SRC := $(R22_SRC)/
+SIM_DIR := $(R22_DIR)/sim
+RUN_ARGS := $(shell sed -e 's|@SRC@|$(R22_SRC)|g' eco/r22/rgm_top.json.in | $(PYTHON) -c "import json, sys; print(' '.join(a.replace(' ', '%') for a in json.load(sys.stdin)['bench']['plusargs']))")
 endif
 
 .DEFAULT_GOAL := ci
@@ -155,15 +171,15 @@ function-eco: eco-src
 # Each run of the bench in the four-state simulator. A run passes only if the
 # simulator exits 0 (a failed assertion in the RTL ends it with 1) and its
 # last line is BENCH PASS, since a bench failure alone does not set the code.
-$(BUILD)/sim/rgm_top.f: $(SRC)designs/rgm_top.json scripts/bench_files.py
-	$(PYTHON) scripts/bench_files.py $(SRC)designs/rgm_top.json $@
+$(SIM_DIR)/rgm_top.f: $(SIM_SRC)designs/rgm_top.json scripts/bench_files.py
+	$(PYTHON) scripts/bench_files.py $(SIM_SRC)designs/rgm_top.json $@
 
 # $(call bench_runs,FILE_LIST,TOP,VERDICT,LOG_PREFIX)
 define bench_runs
 	@for args in $(RUN_ARGS); do \
 	    plusargs=$$(echo $$args | tr '%' ' '); \
 	    run=$$(echo $$args | sed 's/^+test=\([^%]*\).*/\1/'); \
-	    log=$(BUILD)/sim/$(4)$$run.log; \
+	    log=$(SIM_DIR)/$(4)$$run.log; \
 	    code=0; \
 	    $(call sim_bench,$(1),$(2),$$plusargs +period_ns=0.8138) > $$log 2>&1 || code=$$?; \
 	    last=$$(tail -n 1 $$log); \
@@ -172,23 +188,23 @@ define bench_runs
 	done
 endef
 
-sim-bench: $(BUILD)/sim/rgm_top.f
-	$(call bench_runs,$(BUILD)/sim/rgm_top.f,rgm_tb,BENCH PASS,)
+sim-bench: $(SIM_DIR)/rgm_top.f
+	$(call bench_runs,$(SIM_DIR)/rgm_top.f,rgm_tb,BENCH PASS,)
 
 # The held data of the clock-domain handshakes, probed inside the RTL by a
 # wrapper around the bench, which the netlist runs of sign-off cannot take
-$(BUILD)/sim/handshakes.f: $(BUILD)/sim/rgm_top.f $(SRC)tb/rgm_tb_held_data.sv $(SRC)tb/rgm_tb_handshakes.sv
+$(SIM_DIR)/handshakes.f: $(SIM_DIR)/rgm_top.f $(SIM_SRC)tb/rgm_tb_held_data.sv $(SIM_SRC)tb/rgm_tb_handshakes.sv
 	cat $< > $@
-	echo $(SRC)tb/rgm_tb_held_data.sv >> $@
-	echo $(SRC)tb/rgm_tb_handshakes.sv >> $@
+	echo $(SIM_SRC)tb/rgm_tb_held_data.sv >> $@
+	echo $(SIM_SRC)tb/rgm_tb_handshakes.sv >> $@
 
-sim-handshakes: $(BUILD)/sim/handshakes.f
-	$(call bench_runs,$(BUILD)/sim/handshakes.f,rgm_tb_handshakes,HANDSHAKES PASS,handshakes_)
+sim-handshakes: $(SIM_DIR)/handshakes.f
+	$(call bench_runs,$(SIM_DIR)/handshakes.f,rgm_tb_handshakes,HANDSHAKES PASS,handshakes_)
 
 # $(call bench_run,FILE_LIST,TOP,PLUSARGS,VERDICT,LOG_NAME): one run, judged
 # as the bench's runs are
 define bench_run
-	@log=$(BUILD)/sim/$(5).log; \
+	@log=$(SIM_DIR)/$(5).log; \
 	code=0; \
 	$(call sim_bench,$(1),$(2),$(3)) > $$log 2>&1 || code=$$?; \
 	last=$$(tail -n 1 $$log); \
@@ -198,13 +214,13 @@ endef
 
 # One side reset at each cycle of each handshake's window, also on the RTL
 # alone, in a bench of its own that drives rgm_top directly
-$(BUILD)/sim/reset_windows.f: $(BUILD)/sim/rgm_top.f $(SRC)tb/rgm_tb_held_data.sv $(SRC)tb/rgm_tb_reset_windows.sv
+$(SIM_DIR)/reset_windows.f: $(SIM_DIR)/rgm_top.f $(SIM_SRC)tb/rgm_tb_held_data.sv $(SIM_SRC)tb/rgm_tb_reset_windows.sv
 	cat $< > $@
-	echo $(SRC)tb/rgm_tb_held_data.sv >> $@
-	echo $(SRC)tb/rgm_tb_reset_windows.sv >> $@
+	echo $(SIM_SRC)tb/rgm_tb_held_data.sv >> $@
+	echo $(SIM_SRC)tb/rgm_tb_reset_windows.sv >> $@
 
-sim-reset-windows: $(BUILD)/sim/reset_windows.f
-	$(call bench_run,$(BUILD)/sim/reset_windows.f,rgm_tb_reset_windows,+period_ns=0.8138,RESET WINDOWS PASS,reset_windows)
+sim-reset-windows: $(SIM_DIR)/reset_windows.f
+	$(call bench_run,$(SIM_DIR)/reset_windows.f,rgm_tb_reset_windows,+period_ns=0.8138,RESET WINDOWS PASS,reset_windows)
 
 # ============================================================================
 # Early constraint checks

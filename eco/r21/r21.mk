@@ -18,7 +18,7 @@ R21_LANE_REFERENCE   := eco/r21/lane_reference.py
 R21_LANE_BENCH_FLAGS ?=
 R21_LANE_BENCH_ARGS  := --drop-every $(R20_DROP_EVERY) $(R21_LANE_BENCH_FLAGS)
 
-ifeq ($(TOP_RELEASE),2.1)
+ifneq ($(filter 2.1 2.2,$(TOP_RELEASE)),)
 $(BUILD)/lane_bench.args: FORCE
 	@mkdir -p $(@D)
 	@echo '$(R21_LANE_BENCH_ARGS)' | cmp -s - $@ || echo '$(R21_LANE_BENCH_ARGS)' > $@
@@ -56,7 +56,7 @@ r21-src: $(R21_SRC)/designs/rgm_top.json
 # netlist, for the lane's repairs
 R21_COPY_PORTS := $(BUILD)/rgm_lane/copy_ports.tcl
 
-ifeq ($(TOP_RELEASE),2.1)
+ifneq ($(filter 2.1 2.2,$(TOP_RELEASE)),)
 $(R21_COPY_PORTS): $(TOP_NETLIST) $(SRC)rtl/rgm_lane.sv scripts/copy_ports.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/copy_ports.py --netlist $(TOP_NETLIST) --block-rtl $(SRC)rtl/rgm_lane.sv --out $@
@@ -96,7 +96,7 @@ early-r21-top: $(BUILD)/rgm_top/synth/rgm_top.v lane-handoff
 # ============================================================================
 
 # The floorplan check holds the spare islands of each level
-ifeq ($(TOP_RELEASE),2.1)
+ifneq ($(filter 2.1 2.2,$(TOP_RELEASE)),)
 FLOORPLAN_SPARES_rgm_lane = --spares $(BUILD)/rgm_lane/spares.json $(addprefix --cell-lef ,$(CELL_LEFS))
 FLOORPLAN_SPARES_rgm_top  = --spares $(BUILD)/rgm_top/spares.json $(addprefix --cell-lef ,$(CELL_LEFS))
 endif
