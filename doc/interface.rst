@@ -131,7 +131,8 @@ The sequencer accepts ``sym_strobe`` when no symbol is active. A symbol is
 active from the cycle of its accepted strobe to its last output tone. A strobe
 during an active symbol is ignored and sets ``SEQ_STS.strobe_ignored``. The
 nominal strobe period is 43,840 cycles, and the shortest accepted one is
-32,848.
+32,848 cycles after a strobe in phase 0, and 32,851, 32,850 or 32,849 after
+one in phase 1, 2 or 3.
 
 For an accepted strobe in cycle *t*:sub:`0`, the start cycle *t*:sub:`s` is
 the first cycle at or after *t*:sub:`0` + 16 in phase 0. Every lane then

@@ -45,24 +45,24 @@ The rates below follow from the carrier and set the buffer sizes. The
 carrier has 273 PRBs at 30 kHz (3GPP TS 38.101-1, table 5.3.2-1), and the
 cyclic prefix lengths are those of 3GPP TS 38.211, section 5.3.1.
 
-=================================== =============== ==========================================
-Quantity                            Value           Derivation
-=================================== =============== ==========================================
-Sample rate                         122.88 MHz      4,096 bins × 30 kHz
-Core clock                          1228.8 MHz      10 × sample rate
-Active subcarriers                  3,276           273 × 12
-Output tones per symbol, each lane  32,768          4,096 bins × 8 antennas, one a cycle
-Symbol period, normal prefix        43,840 cycles   (4,096 + 288) × 10, 35.68 us
-Symbol period, long prefix          44,480 cycles   (4,096 + 352) × 10, once every half subframe
-Idle cycles per symbol              11,072          43,840 − 32,768
-Shortest accepted strobe period     32,848 cycles   16 + 64 + 32,768, start delay and lead included
-Input beats per symbol, each lane   6,552           3,276 × 8 / 4 tones a beat
-Input cycles per symbol             26,208          6,552 × 4, equal to 3,276 × 8 active tones out
-Grid window, each lane              16 PRBs         3 × 256 words × 2 tones = 1,536 = 16 × 96
-Descriptor words per symbol         137             ⌈273 / 2⌉
-Descriptor words, two symbols       274 of 384      3 macros × 128 words
-PBCH words per SSB index            14 of 16        ⌈864 / 64⌉, 8 indices × 16 = 128 words
-=================================== =============== ==========================================
+=================================== ======================= ==========================================
+Quantity                            Value                   Derivation
+=================================== ======================= ==========================================
+Sample rate                         122.88 MHz              4,096 bins × 30 kHz
+Core clock                          1228.8 MHz              10 × sample rate
+Active subcarriers                  3,276                   273 × 12
+Output tones per symbol, each lane  32,768                  4,096 bins × 8 antennas, one a cycle
+Symbol period, normal prefix        43,840 cycles           (4,096 + 288) × 10, 35.68 us
+Symbol period, long prefix          44,480 cycles           (4,096 + 352) × 10, once every half subframe
+Idle cycles per symbol              11,072                  43,840 − 32,768
+Shortest accepted strobe period     32,848 to 32,851 cycles 16 to 19 + 64 + 32,768, start delay and lead included
+Input beats per symbol, each lane   6,552                   3,276 × 8 / 4 tones a beat
+Input cycles per symbol             26,208                  6,552 × 4, equal to 3,276 × 8 active tones out
+Grid window, each lane              16 PRBs                 3 × 256 words × 2 tones = 1,536 = 16 × 96
+Descriptor words per symbol         137                     ⌈273 / 2⌉
+Descriptor words, two symbols       274 of 384              3 macros × 128 words
+PBCH words per SSB index            14 of 16                ⌈864 / 64⌉, 8 indices × 16 = 128 words
+=================================== ======================= ==========================================
 
 The input and the output move one active tone per core cycle on average, so
 the grid window only has to absorb the difference in order between PRB order
@@ -238,8 +238,9 @@ or 22.4 us at 2.56 ns. The interface datasheet allows 273 × 32 + 512 =
 and the table clean-up. The walk starts within 24 clk_fh cycles (0.06 us) of
 the strobe and must end, with its buffer returned, before the next symbol
 starts. Against the nominal symbol period this leaves 35.68 − 0.06 − 23.67 =
-11.9 us, and against the shortest accepted strobe period of 32,848 cycles it
-leaves 26.73 − 0.06 − 23.67 = 3.0 us.
+11.9 us. The shortest accepted strobe period is 32,848 to 32,851 cycles by
+the phase of the strobe, which is 26.73 us in every phase, and against it
+the walk leaves 26.73 − 0.06 − 23.67 = 3.0 us.
 
 The set of sections that a symbol takes is fixed when its walk starts. That
 start lies within 24 clk_fh cycles of the strobe of the symbol before, so
