@@ -314,6 +314,12 @@ Each section is then checked alone.
 * A section that finds the table full is dropped and counted in ``CP_FULL``.
 * Every other section enters the table and is counted in ``CP_ACCEPTED``.
 
+The checks apply in the order listed, and a section dropped by one meets no
+later check. A section clamped in PRBs, symbols or both counts once in
+``CP_CLAMPED``, and also in ``CP_LATE`` or ``CP_FULL`` when that check drops
+it. A section dropped for rb, symInc or numSymbol is not counted as clamped,
+and a filtered message meets no other check.
+
 6.3 Section table and walk
 --------------------------
 
