@@ -333,10 +333,12 @@ accepted strobe for symbol *S*, the sequencer hands a descriptor buffer to the
 parser with the identity of *S* + 1 (the next symbol in time: symbol 13 is
 followed by symbol 0 of the next slot, and so on through subframe and frame).
 The parser's walk for that identity starts within 16 clk_fh cycles of the
-handover reaching it, which is within 24 clk_fh cycles of the strobe. The walk
-visits PRB 0 to 272 and, for each, every table entry in arrival order, and it
-finishes within 273 × 32 + 512 clk_fh cycles (about 24 us). From the
-walk's start, its identity is the newest walked identity *W*.
+handover reaching it, which is within 24 clk_fh cycles of the strobe. A
+handover that reaches the parser while it finishes a walk started before a
+core reset waits for the end of that walk. The walk visits PRB 0 to 272 and,
+for each, every table entry in arrival order, and it finishes within
+273 × 32 + 512 clk_fh cycles (about 24 us). From the walk's start, its
+identity is the newest walked identity *W*.
 
 A section for slot *Y* and symbols *f* to *l* is late when a walk has started
 since the last clk_fh reset and either *Y* is *W*'s slot and *f* is not after
@@ -632,7 +634,10 @@ rst_core_n    Lanes, sequencer, SSB generator and registers restart. Weights,
               because no buffer has been handed over yet.
               The parser keeps its section table, counters and settings; a
               walk that it has started is finished and its buffer is
-              discarded by the sequencer.
+              discarded by the sequencer. A handover made after the
+              release waits for that walk, so the second symbol can also
+              take the default descriptor, and one still waiting at a
+              further core reset is withdrawn.
 rst_fh_n      The parser empties its section table and clears its counters
               and settings. A descriptor buffer that it was filling is never
               returned, so its symbol takes the default descriptor and sets

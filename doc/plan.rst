@@ -236,7 +236,8 @@ per PRB at one entry per clk_fh cycle and takes 273 × 32 = 8,736 cycles,
 or 22.4 us at 2.56 ns. The interface datasheet allows 273 × 32 + 512 =
 9,248 cycles (23.7 us), which leaves 512 cycles for the descriptor writes
 and the table clean-up. The walk starts within 24 clk_fh cycles (0.06 us) of
-the strobe and must end, with its buffer returned, before the next symbol
+the strobe, unless its handover waits for a walk started before a core
+reset, and must end, with its buffer returned, before the next symbol
 starts. Against the nominal symbol period this leaves 35.68 − 0.06 − 23.67 =
 11.9 us. The shortest accepted strobe period is 32,848 to 32,851 cycles by
 the phase of the strobe, which is 26.73 us in every phase, and against it
