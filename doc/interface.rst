@@ -355,10 +355,10 @@ the three that follow it are removed and counted in ``CP_LATE``.
 6.4 Merging sections into a descriptor
 --------------------------------------
 
-For each PRB the walk starts from setting A = setting B = ``CP_DEFAULT`` and an
-all-zero group field. Every entry that covers the PRB and the walked symbol is
-applied in arrival order, with its setting *S* and the set *M* of REs that its
-reMask selects.
+For each PRB the walk starts from setting A = setting B = ``CP_DEFAULT``,
+read as the walk reaches that PRB, and an all-zero group field. Every entry
+that covers the PRB and the walked symbol is applied in arrival order, with
+its setting *S* and the set *M* of REs that its reMask selects.
 
 1. An entry with an empty *M* changes nothing.
 2. The settings kept are A, if some RE outside *M* is in group A, and B, if
