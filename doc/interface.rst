@@ -402,6 +402,8 @@ is the symbol *f* + *l* of the slot named by an occasion entry ``SSB_OCC[i]``
 with first symbol *f*, while ``SSB_CFG.enable`` is 1, and, when
 ``SSB_CFG.even_only`` is 1, only in frames of even SFN. The entry's index *i*
 is the SSB index. Where two entries cover a symbol the lower index is used.
+``SSB_CFG``, ``SSB_OFFSET`` and ``SSB_OCC`` are changed only while no symbol
+is active, and a change applies from the next accepted strobe.
 
 7.2 Content
 -----------
