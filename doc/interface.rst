@@ -442,9 +442,10 @@ index *i*, loaded by software into the PBCH memory (8.4).
 ----------
 
 The AXI4-Lite slave decodes 16-bit byte addresses, with 32-bit registers on
-4-byte boundaries. A write must have ``axil_wstrb`` = 0xF; any other write is
-not performed and answers SLVERR. Unmapped addresses read 0 and ignore
-writes, with OKAY. Write-only locations read 0.
+4-byte boundaries, and ignores address bits 1:0. A write must have
+``axil_wstrb`` = 0xF; any other write is not performed and answers SLVERR.
+Unmapped addresses read 0 and ignore writes, with OKAY. Write-only locations
+read 0.
 
 ``axil_rdata`` and ``axil_rresp`` keep their values from the last read
 response, and ``axil_bresp`` from the last write response, while their valid
