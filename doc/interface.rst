@@ -488,6 +488,8 @@ Address       Name              Type Reset Fields
 0x2000+0x400L LANE_CFG[L], L<8  WO         lane *L*'s configuration space (8.3)
 ============= ================= ==== ===== ==============================================
 
+Bits that the table does not list read 0 and ignore writes.
+
 The ``CP_`` registers live in the clk_fh domain. An access to them takes a
 few clk_fh cycles. An access while clk_fh is in reset, or one that the parser
 has not taken when that reset starts, completes with SLVERR and read data 0.
@@ -555,10 +557,9 @@ Bit Name           Set while
 === ============== ==========================================================
 
 ``IRQ_EN`` is reset to 0, so ``irq`` stays low after a reset until software
-enables a cause. Bits 31:5 of both registers read 0. A write to ``IRQ_STS``
-changes nothing and answers OKAY, or SLVERR without all four byte strobes,
-as every write does (8.1). A write to ``IRQ_EN`` without them is not
-performed and leaves ``irq`` as it was.
+enables a cause. A write to ``IRQ_STS`` changes nothing and answers OKAY, or
+SLVERR without all four byte strobes, as every write does (8.1). A write to
+``IRQ_EN`` without them is not performed and leaves ``irq`` as it was.
 
 The timing of ``irq`` is given below in clk_div2 edges. Edge *n* is the
 clk_div2 edge at which a status register first holds a newly set bit, and
