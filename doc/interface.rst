@@ -515,8 +515,8 @@ Word *a*       Name      Reset        Data
 Word 0x80 is the lane's status word, which ``LANE_STS[L]`` also writes: a
 write there clears status bits exactly as a write of ``LANE_STS[L]`` does.
 Weights of a set at or above ``SSB_WEIGHT_SETS`` are not stored. A write to a
-weight or gain changes the tones that the lane computes from at most 8 cycles
-after the write takes effect, and a tone computed in between may use either
+weight or gain changes every tone output from 8 cycles after its write
+response, and a tone output earlier, once the write is taken, may use either
 value. Software must therefore reload a weight set only while no SSB RE names
 it. Weights and gains do not read back.
 
