@@ -483,7 +483,7 @@ Address       Name              Type Reset Fields
 0x00A0        CP_MALFORMED      RO   0     15:0 malformed messages and sections
 0x00A4        CP_FULL           RO   0     15:0 sections dropped at a full table
 0x00A8        CP_FILTERED       RO   0     15:0 messages for another eAxC or while not accepting
-0x1000+8w     PBCH_LO[w], w<128 WO         31:0 of PBCH word *w*, staged
+0x1000+8w     PBCH_LO[w], w<128 WO         31:0 of a PBCH word, staged (8.4)
 0x1004+8w     PBCH_HI[w], w<128 WO         63:32 of PBCH word *w*; writes the word
 0x2000+0x400L LANE_CFG[L], L<8  WO         lane *L*'s configuration space (8.3)
 ============= ================= ==== ===== ==============================================
@@ -525,11 +525,12 @@ it. Weights and gains do not read back.
 
 The PBCH memory holds 128 words of 64 bits. The 864 bits of SSB index *i* are
 words 16 *i* to 16 *i* + 13, bit *n* in word 16 *i* + *n* / 64 at bit *n* mod
-64. A write of ``PBCH_HI[w]`` writes the word from the last ``PBCH_LO`` value
-and its own data. A write that meets a read by the SSB generator waits for
-one clk_div4 cycle, and an SSB that is being sent may use the word from
-before or after the write. Software must load an SSB index's bits between
-its SSB blocks.
+64. ``PBCH_LO`` has one staging register for all *w*, so a write of
+``PBCH_HI[w]`` writes the word from the last ``PBCH_LO`` value written,
+whatever its *w*, and its own data. A write that meets a read by the SSB
+generator waits for one clk_div4 cycle, and an SSB that is being sent may use
+the word from before or after the write. Software must load an SSB index's
+bits between its SSB blocks.
 
 8.5 Interrupt
 -------------
