@@ -527,10 +527,12 @@ its own checks (Run records, "Sign-off run of record", section 7, and
      - With the registers' synchronous reset ``irq`` cannot be 0 at the
        first core edge after ``rst_core_n``, as 8.5 said.
      - moderate
-     - 8.5 now gives the edges that the design takes: the second core edge
-       after an assertion in phase 1 or 3, the third in phase 0 or 2,
-       since clk_div2 passes every core edge in reset (datasheet 1.2).
-     - Bench run ``irq``: a core reset in mid-interrupt in each phase.
+     - 8.5 now gives the edge that the design takes: the second core edge
+       after the assertion in every phase, since clk_div2 passes every core
+       edge in reset (datasheet 1.2).
+     - Bench run ``irq``: a core reset in mid-interrupt in each phase. It
+       judges ``irq`` from the third core edge after an assertion in phase
+       0 or 2, so the second edge in those phases is not checked.
      - passes
    * - R6
      - 8.5 said ``irq`` is high while a bit is set in both registers,

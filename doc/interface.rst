@@ -589,8 +589,7 @@ edge *r* is the one at which ``axil_bvalid`` rises for a write.
   and at edge *r* + 2 for ``LANE_STS``. The handler then sees a new
   interrupt for the new event. An event registered earlier is cleared.
 * Reset. clk_div2 passes every core edge during a core reset (1.2). ``irq``
-  is 0 from the second core edge after ``rst_core_n`` is asserted in phase 1
-  or 3, and from the third after it is asserted in phase 0 or 2, and it
+  is 0 from the second core edge after ``rst_core_n`` is asserted, and it
   stays 0 after release until a cause is enabled and set. ``rst_fh_n`` does
   not change ``irq``.
 
