@@ -719,9 +719,10 @@ fakeram7_128x64      1     0.96
 The sections of a symbol must have fully arrived before the strobe of the
 symbol before it, as the late rule of the interface datasheet, section 6.3,
 states. The C-plane source must therefore lead each symbol by at least one
-symbol period at the block's port. The section table holds 32 sections, so
-no more than 32 may be live at once. An entry stays live until the walk of
-its last symbol.
+symbol period at the block's port. The section table holds 32 sections in
+arrival order and reuses an entry only when every older entry has been
+removed, so no more than 32 sections may arrive from the oldest live one on.
+An entry stays live until the walk of its last symbol.
 
 7.2 Weights, gains and PBCH
 ---------------------------
