@@ -571,7 +571,21 @@ def read_lef_pins(paths, names):
     return pins, widths
 
 
-def check_spares(design, spares, report, cell_lefs):
+def read_used_spares(path):
+    """Spares that a metal-only change took, from its 'spare NAME MASTER' lines"""
+    used = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] == "spare":
+                if len(fields) != 3:
+                    raise SystemExit(f"{path}: unparsed line: {line.rstrip()}")
+                used[fields[1]] = fields[2]
+    return used
+
+
+def check_spares(design, spares, report, cell_lefs, used=None):
+    used = used or {}
     prefix = spares["prefix"]
     island = spares["island"]
     islands = spares["islands"]
@@ -594,7 +608,17 @@ def check_spares(design, spares, report, cell_lefs):
         report.expect(counts.get(master, 0) == per_island * islands,
                       f"{counts.get(master, 0)} spare {master}, {per_island * islands} planned")
 
-    # Each cell fixed, its inputs on its island's tie and nothing else connected
+    # Each cell fixed, its inputs on its island's tie and nothing else
+    # connected, but for the cells that a metal-only change took, which
+    # must drive a net and keep no input on the tie
+    for name, master in sorted(used.items()):
+        component = design.components.get(name)
+        report.expect(component is not None and component.name.startswith(prefix),
+                      f"used spare {name} is no spare cell of the layout")
+        if component is not None:
+            report.expect(component.master == master, f"used spare {name} is {component.master}, not {master}")
+    if used:
+        report.note(f"spares: {len(used)} cells taken by a metal-only change")
     on_net = {}
     for net, terms in design.nets.items():
         for owner, term in terms:
@@ -610,7 +634,13 @@ def check_spares(design, spares, report, cell_lefs):
                           f"spare {component.name} is {component.status or 'unplaced'}, not FIXED")
             for pin, direction in pins.get(component.master, {}).items():
                 net = on_net.get((component.name, pin))
-                if direction == "INPUT":
+                if component.name in used:
+                    if direction == "INPUT":
+                        report.expect(net is not None and net != tie_net,
+                                      f"used spare {component.name}/{pin} is on {net}")
+                    else:
+                        report.expect(net is not None, f"used spare output {component.name}/{pin} drives nothing")
+                elif direction == "INPUT":
                     report.expect(net == tie_net, f"spare {component.name}/{pin} is on {net}, not {tie_net}")
                 elif not component.master.startswith("TIE"):
                     report.expect(net is None, f"spare output {component.name}/{pin} drives {net}")
@@ -662,6 +692,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--spares", help="kinds, count and reach of the spare islands")
     parser.add_argument("--cell-lef", action="append", default=[], help="the kit's cell LEFs, for the spares' pins")
+    parser.add_argument("--used", help="change list whose 'spare' lines name the spares that a metal-only change took")
     arguments = parser.parse_args()
 
     with open(arguments.settings) as handle:
@@ -685,7 +716,8 @@ def main():
             spares = json.load(handle)
     check_chains(design, settings, report, spares["prefix"] if spares else None)
     if spares:
-        check_spares(design, spares, report, arguments.cell_lef)
+        used = read_used_spares(arguments.used) if arguments.used else None
+        check_spares(design, spares, report, arguments.cell_lef, used)
 
     for miss in report.misses:
         print(f"MISS: {miss}")

@@ -450,3 +450,59 @@ def test_register_out_of_reach_fails(tmp_path):
     result = run_spares_check(tmp_path, spares_def(ISLANDS), spares_settings(reach=1.0))
     assert result.returncode == 1
     assert "lie farther than 1.0 um" in result.stdout
+
+
+def used_spare_def(islands, cell="spare_c0_r0_inv0", pin="A"):
+    """The layout with one spare inverter taken: its input and output on logic nets"""
+    text = spares_def(islands)
+    text = text.replace(f" ( {cell} {pin} )", "", 1)
+    net_count = int(text.split("\nNETS ")[1].split(" ;")[0])
+    nets = [f"    - logic_in ( {cell} {pin} ) + USE SIGNAL ;", f"    - logic_out ( {cell} Y ) + USE SIGNAL ;"]
+    return text.replace(f"\nNETS {net_count} ;", f"\nNETS {net_count + 2} ;\n" + "\n".join(nets))
+
+
+def run_used_check(tmp_path, def_text, used_lines):
+    used_path = tmp_path / "eco_changes.txt"
+    used_path.write_text("# spare cells used\n" + "".join(line + "\n" for line in used_lines))
+    spares_path = tmp_path / "spares.json"
+    spares_path.write_text(json.dumps(spares_settings()))
+    def_path = tmp_path / "routed.def"
+    settings_path = tmp_path / "floorplan.json"
+    def_path.write_text(def_text)
+    settings_path.write_text(json.dumps(settings()))
+    return subprocess.run([sys.executable, str(SCRIPT), "--def", str(def_path), "--settings", str(settings_path),
+                           "--spares", str(spares_path), "--cell-lef", cell_lef(tmp_path), "--used", str(used_path)],
+                          capture_output=True, text=True)
+
+
+def test_used_spare_listed_passes(tmp_path):
+    result = run_used_check(tmp_path, used_spare_def(ISLANDS), ["spare spare_c0_r0_inv0 INVx1_ASAP7_75t_R"])
+    assert result.returncode == 0, result.stdout
+    assert "1 cells taken by a metal-only change" in result.stdout
+
+
+def test_used_spare_not_listed_fails(tmp_path):
+    result = run_used_check(tmp_path, used_spare_def(ISLANDS), [])
+    assert result.returncode == 1
+    assert "spare spare_c0_r0_inv0/A is on logic_in, not spare_c0_r0_tie" in result.stdout
+    assert "spare output spare_c0_r0_inv0/Y drives logic_out" in result.stdout
+
+
+def test_listed_spare_still_tied_fails(tmp_path):
+    result = run_used_check(tmp_path, spares_def(ISLANDS), ["spare spare_c0_r0_inv0 INVx1_ASAP7_75t_R"])
+    assert result.returncode == 1
+    assert "used spare spare_c0_r0_inv0/A is on spare_c0_r0_tie" in result.stdout
+    assert "used spare output spare_c0_r0_inv0/Y drives nothing" in result.stdout
+
+
+def test_listed_cell_that_is_no_spare_fails(tmp_path):
+    result = run_used_check(tmp_path, used_spare_def(ISLANDS),
+                            ["spare spare_c0_r0_inv0 INVx1_ASAP7_75t_R", "spare u_logic_inv INVx1_ASAP7_75t_R"])
+    assert result.returncode == 1
+    assert "used spare u_logic_inv is no spare cell of the layout" in result.stdout
+
+
+def test_unparsed_used_line_fails(tmp_path):
+    result = run_used_check(tmp_path, used_spare_def(ISLANDS), ["spare spare_c0_r0_inv0"])
+    assert result.returncode != 0
+    assert "unparsed line" in result.stderr
