@@ -268,7 +268,7 @@ release-checks:
 # with its own log in $(BUILD)/ci, and fails the run if any step failed.
 CI_STEPS := lock model-test cases-check function-top function-lane function-eco eco-model-test eco13-constraints sim-eco-lane \
             sim-bench sim-handshakes sim-reset-windows checks-test flow-ci eq-lane early-lane early-top \
-            $(addprefix r20-ci-,$(R20_CI_STEPS)) $(addprefix r21-ci-,$(R21_CI_STEPS))
+            $(addprefix r20-ci-,$(R20_CI_STEPS)) $(addprefix r21-ci-,$(R21_CI_STEPS)) $(addprefix r22-ci-,$(R22_CI_STEPS))
 
 include scripts/ci.mk
 
@@ -276,6 +276,7 @@ include scripts/ci.mk
 ci:
 	@$(MAKE) --no-print-directory TOP_RELEASE=2.0 r20-src
 	@$(MAKE) --no-print-directory TOP_RELEASE=2.1 r21-src
+	@$(MAKE) --no-print-directory TOP_RELEASE=2.2 r22-src
 	$(ci_run)
 	@echo "ci: every check passed"
 

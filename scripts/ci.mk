@@ -43,9 +43,12 @@ CI_CORES = $$(( 0 $(foreach lane,$(CI_LANES),+ $(ci_cores_$(lane))) ))
 # The target succeeds whatever the step gave, so that the rest of its lane
 # still runs, and its lines are printed under a lock. Yosys, inside the
 # sign-off command, rewrites its history file under XDG_STATE_HOME as it
-# ends, so each step gets a folder of its own. Steps of releases 2.0 and
-# 2.1 run in their release's folder, and the others on release 1.3,
-# whichever release is the default.
+# ends, so each step gets a folder of its own. Steps of releases 2.0 to 2.2
+# run in their release's folder on that release's sources. The others run
+# with TOP_RELEASE=1.3 in release 1.1's folder, whichever release is the
+# default: sim-bench, sim-handshakes, sim-reset-windows and the function,
+# flow and early steps there read the frozen sources (release 1.1's RTL),
+# and the ECO steps their release's patched copy.
 CI_TAIL    := 40
 CI_TARGETS  = $(addprefix ci-step/,$(CI_STEPS))
 
@@ -55,7 +58,7 @@ $(CI_TARGETS): ci-step/%:
 	@start=$$(date +%s); status=0; \
 	XDG_STATE_HOME=$(abspath $(CI_LOGS))/state/$* \
 	    $(MAKE) --no-print-directory -j1 $* JOBS=$(call ci_jobs,$*) TOOL_THREADS=$(CI_TOOL_THREADS) \
-	        $(if $(filter r20-ci-% r21-ci-%,$*),,TOP_RELEASE=1.3) \
+	        $(if $(filter r20-ci-% r21-ci-% r22-ci-%,$*),,TOP_RELEASE=1.3) \
 	    < /dev/null > $(CI_LOGS)/$*.log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	verdict=$$([ $$status = 0 ] && echo PASS || echo FAIL); \
