@@ -231,8 +231,28 @@ r22-model-test: $(R22_SRC)/designs/rgm_top.json
 # the copy's model and cases, the top's bench with coverage and mutants,
 # every simulator run of the bench with and without the handshake probes,
 # the reset-window bench, and the changed top with its spares
-R22_CI_STEPS := r22-model-test function-r22-top sim-bench sim-handshakes sim-reset-windows checks-spares-r22
+R22_CI_STEPS := r22-model-test function-r22-top sim-bench sim-handshakes sim-reset-windows checks-spares-r22 \
+                checks-r22-metal-fault
 
 .PHONY: $(addprefix r22-ci-,$(R22_CI_STEPS))
 $(addprefix r22-ci-,$(R22_CI_STEPS)): r22-ci-%:
 	$(MAKE) --no-print-directory TOP_RELEASE=2.2 $*
+
+# The metal-only stage on release 2.2's edits with one gate resized must
+# stop before it routes, on the changed gate
+R22_FAULT := $(R22_DIR)/checks/metal_fault
+
+.PHONY: checks-r22-metal-fault
+checks-r22-metal-fault: PNR_THREADS = 4
+checks-r22-metal-fault: $(TOP)/9_route.odb
+	@mkdir -p $(R22_FAULT)
+	@if LEVEL=rgm_top RESULTS=$(R22_FAULT) SDC=$(R22_FUNC_SDC) LANE_VIEWS=$(LANE_VIEWS) \
+	        ECO_START=$(TOP)/9_route.odb ECO_EDITS=eco/r22/fault_edits.tcl \
+	        $(call pnr_stage,$(FLOW_DIR)/eco_metal.tcl,$(R22_FAULT)/stage.log); then \
+	    echo "the metal-only stage passed a resized gate"; exit 1; \
+	fi
+	@gate=$$(sed -n 's/^ECO fault: \(\S*\) resized$$/\1/p' $(R22_FAULT)/stage.log); \
+	grep -q -F "ECO: not a metal-only change: {changed $$gate}" $(R22_FAULT)/stage.log \
+	    || { tail -20 $(R22_FAULT)/stage.log; exit 1; }
+	@[ ! -e $(R22_FAULT)/9_route.odb ] || { echo "the refused change wrote a database"; exit 1; }
+	@echo "checks-r22-metal-fault: the metal-only stage refuses a resized gate"
