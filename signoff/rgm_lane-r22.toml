@@ -127,3 +127,35 @@ load_ff = 4
 # ============================================================================
 # Release 2.2 goals
 # ============================================================================
+
+# Derived in the run records ("Release 2.2 buffer tags", section 3): the
+# lane is release 2.1's routed database, so its figures are those of
+# release 2.1's run of record (5.406 mW, 22.8 uW of leakage at TT) and
+# nothing is changed.
+[[goal]]
+figure = "power_mw"
+max = 5.41
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.0229
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0

@@ -161,3 +161,38 @@ reason = "the reset synchronizers are bypassed in the shift mode, so each reset 
 # ============================================================================
 # Release 2.2 goals
 # ============================================================================
+
+# Derived in the run records ("Release 2.2 buffer tags", section 3) before
+# the first sign-off of the changed top. The change takes eight spares that
+# already leak in release 2.1 and reroutes 14 nets, so power stays within
+# 0.2 mW of release 2.1's 147.823 mW and leakage within its goal.
+[[goal]]
+figure = "power_mw"
+max = 148.0
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 3.625
+
+# Metal alone: no cell added, removed, sized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The eight new nets, the two tags' QN nets that lose their hold pins,
+# ready, accept, id_seen[0]'s QN and island c4_r3's tie
+[[goal]]
+figure = "nets_rerouted"
+max = 14
