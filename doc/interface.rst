@@ -731,3 +731,15 @@ The spares drive no net and their inputs are tied low, so every port,
 register, budget and mode of this datasheet is unchanged. The spare flops
 are not on the scan chains, and the chain lengths are those of release
 2.0.
+
+12 Release 2.2
+==============
+
+Release 2.2 mends the descriptor buffer rule of section 6.5 in metal alone,
+with spare cells of the top. Its ports, registers, reset values and timing
+are those of release 2.1, and the ``ID`` register reads 0x52474D32 as
+before, so software cannot tell the two apart by a register. Every earlier
+release breaks the rule: there an accepted strobe leaves the buffer that it
+takes marked as returned, so a later strobe with the same identity, before
+the next handover of that buffer, takes it again without setting
+desc_mismatch.
