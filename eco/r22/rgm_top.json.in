@@ -73,7 +73,8 @@
       "+test=workload +weight_sets=7 +cases=@SRC@/tests/cases/",
       "+test=resets +weight_sets=7 +cases=@SRC@/tests/cases/",
       "+test=cplane +weight_sets=7 +cases=@SRC@/tests/cases/",
-      "+test=irq +weight_sets=7 +cases=@SRC@/tests/cases/"
+      "+test=irq +weight_sets=7 +cases=@SRC@/tests/cases/",
+      "+test=repeat +weight_sets=7 +cases=@SRC@/tests/cases/"
     ]
   },
   "spec": "doc/interface.rst",
