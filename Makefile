@@ -2,11 +2,13 @@
 # Makefile: builds, checks and hand-off views of Olney-RGM
 # ============================================================================
 
-# Release 2.1, the default, lays release 2.0's RTL out again with spare
-# cells (eco/r21/), in a folder of its own. Release 2.0 lays both levels out
-# from its patched copy of the sources (eco/r20/), with the scripts of the
-# release 1.1 outline. Releases 1.1 to 1.3 share the FLOORPLAN 1.1 folder.
-TOP_RELEASE ?= 2.1
+# Release 2.2, the default, changes release 2.1's routed top in metal alone
+# (eco/r22/), in release 2.1's folder. Release 2.1 lays release 2.0's RTL
+# out again with spare cells (eco/r21/), in a folder of its own. Release 2.0
+# lays both levels out from its patched copy of the sources (eco/r20/), with
+# the scripts of the release 1.1 outline. Releases 1.1 to 1.3 share the
+# FLOORPLAN 1.1 folder.
+TOP_RELEASE ?= 2.2
 ifeq ($(TOP_RELEASE),2.0)
 override FLOORPLAN := 1.1
 BUILD   ?= build/r20
