@@ -1,54 +1,41 @@
 #!/usr/bin/env python3
 # ============================================================================
-# clock_arrival.py: mean register clock arrival from a sign-off run
+# clock_arrival.py: clock arrival table from a sign-off report
 # ============================================================================
 
 import argparse
-import statistics
+import json
 import sys
-from pathlib import Path
-
-
-def read_sinks(path):
-    """Clock arrival in ps of every register clock pin that a timing session lists"""
-    sinks = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.rstrip("\n").split("\t")
-            if fields[0] != "sink":
-                continue
-            if len(fields) != 4:
-                raise SystemExit(f"{path}:{number}: unparsed sink line: {line.rstrip()}")
-            try:
-                arrival = float(fields[3]) * 1000.0
-            except ValueError:
-                raise SystemExit(f"{path}:{number}: unparsed arrival: {line.rstrip()}")
-            sinks.setdefault(fields[1], []).append(arrival)
-    return sinks
 
 
 def main():
     parser = argparse.ArgumentParser(description="Mean register clock arrival of each clock and corner.")
-    parser.add_argument("--run", required=True, help="the sign-off command's output folder of one level")
+    parser.add_argument("--report", required=True, help="the sign-off command's report.json of one level")
     parser.add_argument("--clock", action="append", required=True, metavar="CLOCK:MODE",
                         help="a clock and the mode whose sessions time it")
     parser.add_argument("--corner", action="append", required=True)
     arguments = parser.parse_args()
 
-    print(f"{'clock':10} {'mode':6} {'corner':6} {'registers':>9} {'mean_ps':>8} {'earliest':>8} {'latest':>8}")
+    with open(arguments.report) as handle:
+        report = json.load(handle)
+    figures = report.get("figures")
+    if not isinstance(figures, dict):
+        raise SystemExit(f"{arguments.report}: no figures")
+
+    print(f"# {report.get('name')}, verdict {report.get('verdict')}, mean register clock arrival in ps")
+    print(f"{'clock':10} {'mode':6} " + " ".join(f"{corner:>8}" for corner in arguments.corner))
     for entry in arguments.clock:
         if ":" not in entry:
             raise SystemExit(f"--clock {entry}: give CLOCK:MODE")
         clock, mode = entry.split(":", 1)
+        values = []
         for corner in arguments.corner:
-            path = Path(arguments.run) / "timing" / mode / corner / "sta.tsv"
-            if not path.is_file():
-                raise SystemExit(f"{path}: no timing session of {mode} at {corner}")
-            arrivals = read_sinks(path).get(clock)
-            if not arrivals:
-                raise SystemExit(f"{path}: no register of {clock}")
-            print(f"{clock:10} {mode:6} {corner:6} {len(arrivals):9d} {statistics.fmean(arrivals):8.1f} "
-                  f"{min(arrivals):8.1f} {max(arrivals):8.1f}")
+            name = f"clock_arrival_{clock}_{mode}_{corner}_ns"
+            value = figures.get(name)
+            if not isinstance(value, (int, float)):
+                raise SystemExit(f"{arguments.report}: no figure {name}")
+            values.append(f"{value * 1000.0:8.1f}")
+        print(f"{clock:10} {mode:6} " + " ".join(values))
     return 0
 
 

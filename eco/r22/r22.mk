@@ -256,3 +256,11 @@ checks-r22-metal-fault: $(TOP)/9_route.odb
 	    || { tail -20 $(R22_FAULT)/stage.log; exit 1; }
 	@[ ! -e $(R22_FAULT)/9_route.odb ] || { echo "the refused change wrote a database"; exit 1; }
 	@echo "checks-r22-metal-fault: the metal-only stage refuses a resized gate"
+
+# ------------------------------------------------------------ clock latency
+# The integration notes' latency table, from the top's whole sign-off run
+.PHONY: clock-arrival
+clock-arrival:
+	@$(PYTHON) scripts/clock_arrival.py --report $(BUILD)/signoff/rgm_top_full/report.json \
+	    --clock clk_core:func --clock clk_div2:func --clock clk_div4:func --clock clk_fh:func \
+	    --clock clk_scan:shift --corner SS --corner TT --corner FF
