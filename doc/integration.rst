@@ -242,7 +242,13 @@ The sign-off command checks that every exception carries a written reason
 and matches paths in some mode, but not that a multicycle or false path is
 true. That is held by the checks below, which the table of section 3.3
 names. The bench runs are ``workload``, ``resets`` and ``cplane`` of the
-implementation plan, section 7, which every level takes.
+implementation plan, section 7, which every release takes, and from
+release 1.2 on ``irq``, with ``repeat`` from release 2.2 on. CI runs the
+bench, the held-data probes and the reset windows in the four-state
+simulator twice: on the frozen RTL (release 1.1's, the first three runs)
+and on the RTL of release 2.2, the release to integrate, which holds
+``irq``, the clock gates of release 2.0 and the mended buffer tags (all
+five runs).
 
 .. list-table::
    :header-rows: 1
@@ -280,8 +286,11 @@ implementation plan, section 7, which every level takes.
        word of the three handshakes changes while its request is high, or
        if a take sees another word than the one launched, and that counts
        each probe's handshakes and takes. A probe that saw none fails.
-     - Pass in the three four-state runs of CI. Each probe was seen to fail
-       on a copy of the RTL that changes its word under the request.
+     - Pass in every probed run of CI on both RTLs, and every probed run
+       takes a word on each probe (the ``irq`` run reads ``CP_CTRL`` for
+       ``cps_rdata``). Each probe was seen to fail on a copy of the RTL that
+       changes its word under the request, and the ``cps_rdata`` probe on
+       the ``irq`` run without its read.
    * - Reset windows
      - A bench of its own (``make sim-reset-windows``) that resets the
        sending or the receiving side at each cycle of every handshake's
@@ -289,7 +298,7 @@ implementation plan, section 7, which every level takes.
        returns to idle, that the answers to interrupted accesses follow
        the interface datasheet (section 8.2 and section 9), and that a
        symbol goes out afterwards. Every count must be non-zero.
-     - Passes in CI. It failed with 50 failures on the RTL from before the
+     - Passes in CI on both RTLs. It failed with 50 failures on the RTL from before the
        held words lost their reset. It reads signals inside the design, so
        it runs on the RTL only, and fill_req is never taken after a parser
        reset at the nominal clock periods, so that window is not shown.
