@@ -71,51 +71,42 @@ of the following.
 -----------------
 
 The block's constraints count the budgets of each port from the mean clock
-arrival at the registers of the port's own clock. Every tree inside the
-block is balanced to the lanes' mean register arrival at SS except
-clk_div4's, whose registers arrive 36.0 ps later there. The SoC must clock
-the partner registers that exchange data with the block's ports with the
-latency of the port's clock below, measured from the block's clock pins. An
-offset beyond the tolerance comes out of the SoC's side of the port
-budgets.
+arrival at the registers of the port's own clock. The SoC must clock the
+partner registers that exchange data with the block's ports with the
+latency of the port's clock below, measured from the block's clock pins,
+within ±30 ps. An offset beyond the tolerance comes out of the SoC's side
+of the port budgets.
 
-The latencies are listed below for each clock and corner (SS 0.63 V 100 C,
-TT 0.70 V 25 C, FF 0.77 V 0 C). Each is the mean register arrival of the
-clock at the top's registers, midway between early and late arrival, as
-sign-off's clocks check measures it, in the run of record of release 1.2
-(rgm_top-r12, commit 5d4c72f). Release 1.2 keeps release 1.1's tree and
-adds 14 sinks on four clk_div2 leaves, which moved clk_div2's mean by
-1.9 ps at SS and the others by 0.5 ps at most (release 1.1's figures are in
-Run records, "Release 1.1 top, clock latency by clock and corner").
-Release 1.3 keeps the tree as built, and its run of record (rgm_top-r13,
-commit be37239) gave every figure below within 0.8 ps, the largest change
-being clk_div4's at SS, 0.8 ps earlier. The tolerance is ±30 ps about each
-clock's own latency.
+The latencies are those of release 2.2, the release to integrate, for each
+clock and corner (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C). Each is
+the mean clock arrival at the top's registers of that clock, as the
+sign-off command's clocks check gives it, in release 2.2's run of record
+(rgm_top-r22, commit 6f873ed; ``make clock-arrival`` prints them from the
+report). clk_scan is timed in ``shift``, the others in ``func``.
 
 =========== ===================== ========= ========= ========= ==========
 Clock       Partners              SS        TT        FF        Tolerance
 =========== ===================== ========= ========= ========= ==========
-clk_core    timing unit, iFFTs    359.6 ps  261.3 ps  207.4 ps  ± 30 ps
-clk_div2    AXI4-Lite fabric,     354.5 ps  256.7 ps  203.4 ps  ± 30 ps
+clk_core    timing unit, iFFTs    353.6 ps  265.0 ps  217.1 ps  ± 30 ps
+clk_div2    AXI4-Lite fabric,     397.6 ps  294.6 ps  238.4 ps  ± 30 ps
             interrupt controller
-clk_div4    beamformer            395.8 ps  289.2 ps  230.5 ps  ± 30 ps
-clk_fh      C-plane MAC           369.1 ps  267.1 ps  210.6 ps  ± 30 ps
-clk_scan    tester, in ``shift``  366.5 ps  265.4 ps  209.5 ps  ± 30 ps
+clk_div4    beamformer            381.6 ps  287.4 ps  237.0 ps  ± 30 ps
+clk_fh      C-plane MAC           392.6 ps  288.4 ps  230.7 ps  ± 30 ps
+clk_scan    tester, in ``shift``  396.0 ps  290.6 ps  232.2 ps  ± 30 ps
 =========== ===================== ========= ========= ========= ==========
 
-The planned latency of clk_core at SS is 560 ps, 380 ps from the clock port
-to the lanes' clock pins and 180 ps inside the lane, against the block's
-limit of 595 ps. In release 1.1 every register of the top lies within the
-tolerance of its clock's latency at every corner, the widest being
-clk_scan's at SS, from -18.9 to +29.0 ps, and in release 1.2 the 390
-registers of clk_div2, the new ones included, lie within 9.3 ps of each
-other at SS (own skew check of the run of record). The lanes' registers, read flat, lie within it at SS
-and TT. At FF they arrive 14.1 to 30.1 ps after the mean of the top's
-clk_core registers, so the latest is 0.1 ps outside, which stays an open
-point. The skew between the registers of clk_core and clk_div4 that
-exchange data is 45.2 ps at worst, within the specification's 100 ps (Run
-records, "Top, clock skew and insertion"). The macros' clock pins load the
-trees through their typical-only views.
+The top's registers of clk_core, clk_div2, clk_div4 and clk_fh lie within
+7.3 ps of their clock's mean at every corner in the sign-off timing sessions
+of that run. Those of clk_scan lie from 39.4 ps before to 10.5 ps after its
+mean at SS, because in ``shift`` clk_scan drives every tree of the top. The
+planned latency of clk_core at SS is 560 ps, 380 ps from the clock port to
+the lanes' clock pins and 180 ps inside the lane, against the block's
+limit of 595 ps. Read flat with the lanes, the latest clk_core register
+arrives at 425.9 ps at SS, every clock's registers lie within 50.3 ps of
+each other, and the skew between registers of different clocks that
+exchange data is 51.6 ps at worst (clk_core to clk_div2), within the
+specification's 100 ps (own skew check of the run of record). The macros'
+clock pins load the trees through their typical-only views.
 
 2 Ports
 =======
@@ -806,19 +797,17 @@ scan capture is not signed off.
 9.1 Views
 ---------
 
-Each level's views are written from its routed database into
-``build/r11/rgm_lane/handoff/`` and, for release 1.3,
-``build/r11/rgm_top_r13/handoff/`` by ``make handoff``
-(``build/r11/rgm_top_eco/handoff/`` for release 1.2 with
-``TOP_RELEASE=1.2``, ``build/r11/rgm_top/handoff/`` for release 1.1 with
-``TOP_RELEASE=1.1``,
-and ``build/rgm_lane/handoff/`` and ``build/rgm_top/handoff/`` for release
-1.0 with ``FLOORPLAN=1.0``), and none of them is committed. Release 1.2's
-top views carry ``irq``, and its mode SDC files are the ECO's patched
-constraints, which add ``irq``'s budgets. Release 1.3's carry the same
-ports, and its shift SDC adds the exception E31. The top views of releases
-1.2 and 1.3 are built by ``eco-handoff`` and ``eco13-handoff`` where the
-table below names ``top-handoff`` or ``handoff``. The corners are those of the
+Each level's views are written from its routed database by ``make
+handoff``. For release 2.2, the default and the release to integrate, the
+lane's go to ``build/r21/rgm_lane/handoff/`` and the top's to
+``build/r21/rgm_top_r22/handoff/``, where the table below names
+``top-handoff`` or ``handoff`` for the top; ``r22-handoff`` builds them.
+``TOP_RELEASE`` selects an earlier release: ``build/r21/rgm_top/handoff/``
+for 2.1, ``build/r20/`` for 2.0, ``build/r11/rgm_top_r13/handoff/``,
+``build/r11/rgm_top_eco/handoff/`` and ``build/r11/rgm_top/handoff/`` for
+1.3, 1.2 and 1.1 with the lane in ``build/r11/rgm_lane/handoff/``, and
+``build/`` for release 1.0 with ``FLOORPLAN=1.0``. None of them is
+committed. The corners are those of the
 kit's cells, SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at
 0.77 V and 0 C. A view that needs a run of the layout tool is written
 again only when the content of its inputs changes. The views of both
@@ -939,33 +928,22 @@ rgm_top   shift  +3,856.3         +11.4
 
 Release 2.0 gates the clocks of the 28 memories and of 17 register groups
 in each lane, with the same pins, budgets and exceptions as release 1.3
-(E31 included). It is signed off and is the default build, so its views
-are the ones to integrate. The figures below come from its run of record
-at commit 00257a0 (Run records, "Release 2.0 clock gating", section 9).
-Each clock arrival is the mean register arrival at the top's port
-registers as the sign-off command's clocks check measures it, and takes
-the place of section 1.3's figures for this release, with the same
-tolerance of ±30 ps.
+(E31 included). Its run of record at commit 00257a0 (Run records, "Release
+2.0 clock gating", section 9) gave the block's workload power at TT below.
+Releases 2.1 and 2.2 keep its pins, budgets and exceptions.
 
 ============================================ ============== ==============
 Figure                                       Release 1.3    Release 2.0
 ============================================ ============== ==============
 Workload power at TT, whole block            237.530 mW     149.165 mW
-Mean port-register clock arrival, SS:        359.6, 354.5,  384.1, 380.3,
-clk_core, clk_div2, clk_fh                   369.1 ps       385.1 ps
-Same at TT                                   261.3, 256.7,  285.4, 278.1,
-                                             267.1 ps       281.7 ps
-Same at FF                                   207.4, 203.4,  231.6, 223.1,
-                                             210.6 ps       224.4 ps
 New exceptions                               n/a            none
 ============================================ ============== ==============
 
 The memories' figures rest on typical-only views that charge their clock
 pins at every edge, so the memory share of the saving is an estimate. In
-release 2.0 the clk_div4 tree stands after the lanes' mean at SS, because
-the tree builder balances its registers to the PBCH memory's clock pin at
-the east end of the band; its latest register lies 431.7 ps after the
-clock pin at SS, within the insertion limit of 714 ps.
+release 2.0 the clk_div4 tree stood after the lanes' mean at SS, because
+the tree builder balanced its registers to the PBCH memory's clock pin at
+the east end of the band.
 
 11 Release 2.1 spare cells
 ==========================
@@ -1045,3 +1023,35 @@ layout with release 2.1's, so that only metal and vias may differ:
 so a moved, sized, added or removed cell fails it. The change's own
 equivalence run compares the layout with the changed RTL, and its timing,
 power and drop checks run as for the release.
+
+12 Release 2.2
+==============
+
+Release 2.2 is the release to integrate. It mends the descriptor buffer
+rule of the interface datasheet, section 6.5, in metal alone on release
+2.1's routed top, and keeps release 2.1's lane as it is. Its pins,
+budgets, modes, exceptions and scan chains are those of release 2.1, and
+only the top's views change (routed database, DEF, GDS, netlists, SPEF and
+Liberty views). Its clock latencies are those of section 1.3.
+
+The change takes eight cells of island ``c4_r3``, which stands 2 um from
+the sequencer's two buffer tags, and adds, removes, sizes and moves no
+cell. For each tag b the two hold terms of its next-state gate read
+QN | use_b in place of the tag's QN, where use_b is the accepted strobe
+that finds buffer b ready. The cells used are listed below. The island's
+BUFx2, SDFHx1 and ICGx2 stay free and tied, as do the other 56 islands.
+
+=================== ===== =========================================
+Cell                Count Function
+=================== ===== =========================================
+NAND2x1_ASAP7_75t_R 3     !(accept & ready), !use_0, hold term of 0
+NOR2x1_ASAP7_75t_R  2     use_1, !(hold term of 1)
+INVx1_ASAP7_75t_R   3     accept & ready, tag 0, hold term of 1
+=================== ===== =========================================
+
+The change is ``eco/r22/edits.tcl`` on release 2.1's database, run by
+``flow/eco_metal.tcl``, which stops if a cell is added, removed, sized or
+moved and routes the 14 nets that the edits touch. Its sign-off
+configuration compares the layout with release 2.1's in a ``[frozen]``
+table that keeps ports, placement, base layers, clock tree, pins, pin
+order and outline (section 11.3).
