@@ -264,3 +264,14 @@ clock-arrival:
 	@$(PYTHON) scripts/clock_arrival.py --report $(BUILD)/signoff/rgm_top_full/report.json \
 	    --clock clk_core:func --clock clk_div2:func --clock clk_div4:func --clock clk_fh:func \
 	    --clock clk_scan:shift --corner SS --corner TT --corner FF
+
+# ------------------------------------------------------------ pictures
+# The changed top
+.PHONY: r22-pictures
+r22-pictures: $(IMAGES)/rgm_top_r22_routed.png
+
+$(IMAGES)/rgm_top_r22_routed.png: $(R22_TOP)/9_route.odb scripts/layout_picture.tcl
+	@mkdir -p $(IMAGES)
+	DEF=$(R22_TOP)/9_route.def LEFS="$(PICTURE_LEFS)" IMAGE=$@ VIEW=routed WIDTH_PX=640 \
+	    HIDE_LAYERS="M8 M9 V7 V8 V9 Pad" \
+	    $(PICTURE) scripts/layout_picture.tcl > $(R22_TOP)/logs/picture_routed.log 2>&1
