@@ -55,6 +55,20 @@ rgm_lane-r21,setup_slack_ns,0.016896
 rgm_lane-r21,synth_cells,13757
 rgm_lane-r21,timed_endpoints,18164
 rgm_lane-r21,wire_length_um,79876.7
+rgm_lane-r22,bench_symbol_cycles,32768
+rgm_lane-r22,cell_area_um2,2963.02
+rgm_lane-r22,core_area_um2,4263.89
+rgm_lane-r22,die_area_um2,4438.39
+rgm_lane-r22,excepted_endpoints,412
+rgm_lane-r22,exceptions,10
+rgm_lane-r22,hold_slack_ns,0.010813
+rgm_lane-r22,multicycles,10
+rgm_lane-r22,period_ns,0.8138
+rgm_lane-r22,power_mw,5.40583
+rgm_lane-r22,setup_slack_ns,0.016896
+rgm_lane-r22,synth_cells,13757
+rgm_lane-r22,timed_endpoints,18164
+rgm_lane-r22,wire_length_um,79876.7
 rgm_top,bench_symbol_cycles,32768
 rgm_top,cell_area_um2,3839.13
 rgm_top,core_area_um2,120580
@@ -145,3 +159,18 @@ rgm_top-r21,setup_slack_ns,0.031744
 rgm_top-r21,synth_cells,12217
 rgm_top-r21,timed_endpoints,25100
 rgm_top-r21,wire_length_um,472837
+rgm_top-r22,bench_symbol_cycles,32768
+rgm_top-r22,cell_area_um2,3801.37
+rgm_top-r22,core_area_um2,86668.2
+rgm_top-r22,die_area_um2,87525.4
+rgm_top-r22,excepted_endpoints,13989
+rgm_top-r22,exceptions,36
+rgm_top-r22,hold_slack_ns,0.012914
+rgm_top-r22,max_delays_ns,8.4414
+rgm_top-r22,multicycles,10
+rgm_top-r22,period_ns,0.8138
+rgm_top-r22,power_mw,147.823
+rgm_top-r22,setup_slack_ns,0.031743
+rgm_top-r22,synth_cells,12261
+rgm_top-r22,timed_endpoints,25100
+rgm_top-r22,wire_length_um,472897
