@@ -813,6 +813,9 @@ cases, and its figures were recomputed from its own tables. The cases are
 listed below, serious ones first. Each state is that of release 2.1's run
 of record and its own checks (run records, "Release 2.1 spare cells"), and
 a case that the next job's metal-only change must settle stays open.
+Release 2.2's change, which takes eight combinational spares of one top
+island (run records, "Release 2.2 buffer tags"), settles the cases that it
+exercises, and the states below say so.
 
 .. list-table::
    :header-rows: 1
@@ -899,7 +902,7 @@ a case that the next job's metal-only change must settle stays open.
      - Trial ECO of changes A, B and C with its own sign-off configuration
        and an XOR of the base layers against release 2.1's GDS, which must
        be empty. Seen failing on an ECO that sizes one gate.
-     - plan 11.3 corrected (no sizing); the base-layer comparison is the ``[frozen]`` table of integration notes 11.3, run by the metal-only job
+     - passes in release 2.2: its change sizes, buffers and moves nothing, its sign-off ``[frozen]`` table keeps the base layers against release 2.1's top, and its stage was seen refusing a sized gate (``checks-r22-metal-fault``)
    * - S6
      - Each TIELOx1 drives 21 inputs (23 with three NOR2, case S13), and
        only the cells are marked don't-touch. A max-fanout repair would
@@ -1026,7 +1029,7 @@ a case that the next job's metal-only change must settle stays open.
      - minor
      - The leg is derived from the island's weakest driver.
      - Sign-off slew check (150 ps) on the trial ECO.
-     - open
+     - passes for release 2.2's change, whose spares drive only nets inside their island and to two gates about 2 um away (sign-off electrical); the worked changes' legs are not made
    * - S16
      - An island holds one flop and one clock gate. A fix that needs two
        registers (a two-bit field, or two stages) takes the second from an
@@ -1056,7 +1059,7 @@ a case that the next job's metal-only change must settle stays open.
      - minor
      - The ECO reconnects every input behind the cut to the tie.
      - ECO sign-off structure check and LVS.
-     - open
+     - passes in release 2.2: the change reroutes the island's whole tie net, and structure and LVS pass
    * - S19
      - A spare taken by a fix keeps its ``spare_`` name while the patched
        RTL names the register (``read_hold``, ``bad_wset_off``), so the
@@ -1065,7 +1068,7 @@ a case that the next job's metal-only change must settle stays open.
      - The ECO gives the compare a name map, and the expected unmatched list
        holds the unused spares only.
      - ECO equivalence run against the patched RTL.
-     - open
+     - open: release 2.2 takes no spare flop, and its equivalence with the patched RTL passes with no name map
    * - S20
      - Plan 11.6 claims no switching for the spares, which holds only if the
        power run sees their nets as constant. Activity from the RTL bench
