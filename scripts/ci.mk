@@ -9,7 +9,9 @@ CI_LOGS = $(BUILD)/ci
 # A lane runs its steps in the order of CI_STEPS, and a step not named below
 # runs in the general lane. Steps that build or read the same files must
 # share a lane: the lane's layout, the ECO's patched copy, the simulator's
-# file lists and pytest's cache in the project's root.
+# file lists and pytest's cache in the project's root. Release 2.2's top
+# bench follows release 2.1's lane bench, the shortest function lane; the
+# copy that it reads is written before the lanes start.
 CI_LANES := top-function lane-function r20-top-function r20-lane-function r21-lane-function general
 
 ci_lane_function-top               := top-function
@@ -17,6 +19,7 @@ ci_lane_function-lane              := lane-function
 ci_lane_r20-ci-function-r20-top    := r20-top-function
 ci_lane_r20-ci-function-r20-lane   := r20-lane-function
 ci_lane_r21-ci-function-r21-lane   := r21-lane-function
+ci_lane_r22-ci-function-r22-top    := r21-lane-function
 
 ci_lane       = $(or $(ci_lane_$(1)),general)
 ci_lane_steps = $(foreach step,$(CI_STEPS),$(if $(filter $(1),$(call ci_lane,$(step))),$(step)))
